@@ -28,7 +28,7 @@ export ANTENNA_ITERATIONS = 5
 export DETAILED_ROUTE_ITERATIONS = 64
 
 # FILL AND STREAM
-export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

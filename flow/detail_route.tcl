@@ -9,8 +9,7 @@ if {![grt::have_routes]} {
 
 # ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
     -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/reports/5_2_maze.log \
     -drc_report_iter_step 5 -verbose 1
 utl::info FLW 41 "Router violations after detailed routing: [drt::detailed_route_num_drvs]."
@@ -22,6 +21,11 @@ utl::info FLW 42 "Nets with antenna violations after detailed routing: $antenna_
 # The database is written before extraction, which drops the router's patches.
 write_db $build/5_2_detail_route.odb
 
+# Extraction annotates one corner only, so the SPEF is written and read back for each.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/5_2_detail_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_2_detail_route.spef
+}
 report_stage 5_2_detail_route

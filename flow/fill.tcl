@@ -4,8 +4,9 @@ set ::clock_tree_built 1
 source flow/open.tcl
 
 # FILL
-# Plain filler cells close every row, and the taps stay where the floorplan put them. No decap is added, since
-# decap cells placed after routing can break spacing to the wires.
+# Plain filler cells close every row, and the taps stay where the floorplan put them. Each threshold voltage
+# has its own implant, so fillers of all three are offered. No decap is added, since decap cells placed after
+# routing can break spacing to the wires.
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 

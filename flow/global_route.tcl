@@ -9,19 +9,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
 # ROUTE
-# Congestion is allowed through the router so that its database and report can be read, and judged below.
+# The router fails on overflow left after its last layer assignment, and that is the judgement here. Its
+# congestion report can list gcells of the two-dimensional stage even when the final layers have none.
 set congestion_report $build/reports/5_1_congestion.rpt
 file mkdir [file dirname $congestion_report]
-file delete -force $congestion_report
 pin_access
-global_route -congestion_report_file $congestion_report -allow_congestion -verbose
-proc check_overflow {report} {
-    if {[file exists $report] && [file size $report] > 0} {
+proc route_or_stop {args} {
+    if {[catch {global_route -congestion_report_file $::congestion_report -verbose {*}$args} message]} {
         write_db $::build/5_1_global_route_failed.odb
-        utl::error FLW 30 "Global routing left overflow, see $report."
+        utl::error FLW 30 "Global routing stopped: $message"
     }
 }
-check_overflow $congestion_report
+route_or_stop
 
 estimate_parasitics -global_routing
 report_stage 5_1_global_route_before_repair
@@ -37,15 +36,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
-
-# The incremental pass runs fewer rip-up rounds than a full one, and it left single overflows. A full route
-# then clears them.
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-    file delete $congestion_report
-    global_route -congestion_report_file $congestion_report -allow_congestion
-}
-check_overflow $congestion_report
+route_or_stop -end_incremental
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules and no diode, so the check must find nothing. Jumpers are the

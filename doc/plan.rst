@@ -234,8 +234,9 @@ counting the standard-cell area and the macros over the core.
 
 Synthesis of the RTL at 2ef398c gave 7,502 um2 with the macros at
 ``BIAS_DEPTH`` 320, and the floorplan at 54.0% gave a core of 150.23 x 93.96
-um (1.599:1), run place-320. The outline is fixed from that figure at RTL
-freeze, which has not been declared yet.
+um (1.599:1), run place-320. At RTL freeze (see RTL freeze below) that outline
+is fixed in ``flow/config.mk`` (``CORE_SIZE``): a core of 150.228 x 93.960 um
+at (2.16, 2.16), and a die of 154.548 x 98.280 um with a 2.16 um margin.
 
 Scan flops (0.36 um2 against 0.29) bring the netlist to about 6,000 um2. From
 there to routing we expect the cell area to grow by 10 to 25% with the clock
@@ -254,8 +255,14 @@ Placement
 - The macros stand in two columns flush with the west and east core edges.
   Each pair faces across a channel of at least 16 um (one macro MY, one R0),
   since all their pins are on one edge. The channel holds the counter
-  extraction and the write data and mask of both macros. The west column
-  holds two bank pairs. The east column holds the third bank pair above the
+  extraction and the write data and mask of both macros. Every net from a
+  channel to the core crosses the inner macro on M6, the only horizontal
+  layer over a macro (the macros block M1 to M4 and M8 carries supply
+  straps), so the global router holds no capacity back on M5 to M7 over the
+  macros. The placer is not bound to put only the extraction there: in run
+  gr-320-channels it also put corrector and update queue logic into the west
+  channels, and their nets overflowed over the inner west macros. The west
+  column holds two bank pairs. The east column holds the third bank pair above the
   two loop pairs. No macro is rotated by 90 degrees.
 - Each column is 32.7 um wide (8.36 + 16 + 8.36) and 67.2 um tall, which
   leaves a centre 84 um wide and a band of about 26 um along the north edge.
@@ -536,7 +543,7 @@ Stages around the SRAMs
   QN. At FF the tree and its offset shrink (we expect by about half) while
   the SRAM figure does not, because its view is typical only. A flop then
   needs about 43 ps against about 38 ps of clock to QN, so some address and
-  data bits will take a hold buffer in the channel.
+  data bits will take a hold buffer between the channel and the core.
 - The two D loops run from the D register back to itself. Their match flags
   arrive registered from H and R, so the corrector loop holds only the
   correction for the branch one ahead, the threshold compare and the counter
@@ -747,3 +754,12 @@ Targets and where they are judged
    * - control outputs after reset
      - none unknown
      - our four-state Icarus run
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2ef398c, the last change to ``rtl/``, with
+``BIAS_DEPTH`` = 320. The outline that 54% starting utilization gave that RTL
+is fixed from the same point: a core of 150.228 x 93.960 um and a die of
+154.548 x 98.280 um (see Core size). From here an RTL change needs a reason
+from a report, a review or a failing test, and its commit names that reason.

@@ -17,6 +17,8 @@ export SRAM_CLOCK_TRIALS = 5
 export SRAM_CLOCK_TOLERANCE = 5
 export SRAM_CLOCK_PS_PER_UM = 0.5
 export HOLD_MARGIN = 10
+# The routed block's hold repair keeps this much over sign-off's zero.
+export ECO_HOLD_MARGIN = 15
 export HOLD_BUFFER_PERCENT = 20
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export CTS_MAX_DISPLACEMENT = 1000 200
@@ -24,6 +26,10 @@ export CTS_MAX_DISPLACEMENT = 1000 200
 # ROUTING
 export CLOCK_ROUTING_LAYERS = M5-M6
 export ROUTING_ADJUSTMENT = 0.25
+export MACRO_ROUTING_ADJUSTMENT = 0.0
+# A trial pass may route on with overflow left after this many rip-up rounds: make ... GR_ALLOW_CONGESTION=1.
+export GR_ALLOW_CONGESTION ?= 0
+export GR_CONGESTION_ITERATIONS ?= 50
 export ANTENNA_ITERATIONS = 5
 export DETAILED_ROUTE_ITERATIONS = 64
 
@@ -35,12 +41,13 @@ export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 export GDS_ALLOW_EMPTY = fakeregfile_.*
 PYTHON_EXE ?= python3
 
-.PHONY: cts global_route detail_route fill final gds backend backend_reports
+.PHONY: cts global_route detail_route eco fill final gds backend backend_reports
 
 cts: $(BACKEND_BUILD)/4_1_cts.odb
 global_route: $(BACKEND_BUILD)/5_1_global_route.odb
 detail_route: $(BACKEND_BUILD)/5_2_detail_route.odb
-fill: $(BACKEND_BUILD)/5_3_fill.odb
+eco: $(BACKEND_BUILD)/5_3_eco.odb
+fill: $(BACKEND_BUILD)/5_4_fill.odb
 final: $(BACKEND_BUILD)/6_final.odb
 gds: $(BACKEND_BUILD)/6_final.gds
 backend: gds
@@ -49,17 +56,24 @@ $(BACKEND_BUILD)/4_1_cts.odb: $(BACKEND_BUILD)/3_4_repair_timing.odb flow/cts.tc
 	mkdir -p $(BACKEND_LOGS)
 	$(OPENROAD) flow/cts.tcl |& tee $(BACKEND_LOGS)/4_1_cts.log
 
-$(BACKEND_BUILD)/5_1_global_route.odb: $(BACKEND_BUILD)/4_1_cts.odb flow/global_route.tcl $(BACKEND_SCRIPTS)
+$(BACKEND_BUILD)/5_1_global_route.odb: $(BACKEND_BUILD)/4_1_cts.odb flow/global_route.tcl flow/route_layers.tcl \
+    $(BACKEND_SCRIPTS)
 	$(OPENROAD) flow/global_route.tcl |& tee $(BACKEND_LOGS)/5_1_global_route.log
 
-$(BACKEND_BUILD)/5_2_detail_route.odb: $(BACKEND_BUILD)/5_1_global_route.odb flow/detail_route.tcl $(BACKEND_SCRIPTS)
+$(BACKEND_BUILD)/5_2_detail_route.odb: $(BACKEND_BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/routed_views.tcl \
+    $(BACKEND_SCRIPTS)
 	$(OPENROAD) flow/detail_route.tcl |& tee $(BACKEND_LOGS)/5_2_detail_route.log
 
-$(BACKEND_BUILD)/5_3_fill.odb: $(BACKEND_BUILD)/5_2_detail_route.odb flow/fill.tcl $(BACKEND_SCRIPTS)
-	$(OPENROAD) flow/fill.tcl |& tee $(BACKEND_LOGS)/5_3_fill.log
+# The last setup and hold misses are repaired on the routed block, and only the nets they touch are routed again.
+$(BACKEND_BUILD)/5_3_eco.odb: $(BACKEND_BUILD)/5_2_detail_route.odb flow/eco.tcl flow/route_layers.tcl \
+    flow/routed_views.tcl $(BACKEND_SCRIPTS)
+	$(OPENROAD) flow/eco.tcl |& tee $(BACKEND_LOGS)/5_3_eco.log
+
+$(BACKEND_BUILD)/5_4_fill.odb: $(BACKEND_BUILD)/5_3_eco.odb flow/fill.tcl $(BACKEND_SCRIPTS)
+	$(OPENROAD) flow/fill.tcl |& tee $(BACKEND_LOGS)/5_4_fill.log
 
 # The DEF and the netlist come from the same session as the final database.
-$(BACKEND_BUILD)/6_final.odb: $(BACKEND_BUILD)/5_3_fill.odb flow/final.tcl $(BACKEND_SCRIPTS)
+$(BACKEND_BUILD)/6_final.odb: $(BACKEND_BUILD)/5_4_fill.odb flow/final.tcl $(BACKEND_SCRIPTS)
 	$(OPENROAD) flow/final.tcl |& tee $(BACKEND_LOGS)/6_final.log
 
 $(BACKEND_BUILD)/6_final.def $(BACKEND_BUILD)/6_final.v: $(BACKEND_BUILD)/6_final.odb
@@ -68,12 +82,39 @@ $(BACKEND_BUILD)/6_final.gds: $(BACKEND_BUILD)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ |& tee $(BACKEND_LOGS)/6_gds.log
 
 # REPORTS
-# The project's own checks on the final database: clock arrivals at SS and FF from the extracted parasitics,
+# The project's own checks on the final database: clock arrivals at SS, TT and FF from the extracted parasitics,
 # core utilization and the Vt mix. The Vt mix fails the target when it misses.
 backend_reports: $(BACKEND_BUILD)/6_final.odb
-	for corner in SS FF; do \
+	status=0; \
+	for corner in SS TT FF; do \
 	    CLOCK_REPORT_DB=$< CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_SPEF=$(BACKEND_BUILD)/6_final.spef \
-	        $(OPENROAD) flow/clock_report.tcl |& tee $(BACKEND_BUILD)/reports/6_clock_$$corner.rpt; \
-	done
-	UTILIZATION_DB=$< $(OPENROAD) flow/utilization.tcl |& tee $(BACKEND_BUILD)/reports/6_utilization.rpt
-	VT_MIX_DB=$< $(OPENROAD) flow/vt_mix.tcl |& tee $(BACKEND_BUILD)/reports/6_vt_mix.rpt
+	        $(OPENROAD) flow/clock_report.tcl |& tee $(BACKEND_BUILD)/reports/6_clock_$$corner.rpt || status=1; \
+	done; \
+	UTILIZATION_DB=$< $(OPENROAD) flow/utilization.tcl |& tee $(BACKEND_BUILD)/reports/6_utilization.rpt || status=1; \
+	VT_MIX_DB=$< $(OPENROAD) flow/vt_mix.tcl |& tee $(BACKEND_BUILD)/reports/6_vt_mix.rpt || status=1; \
+	exit $$status
+
+# SIGN-OFF
+# The block from the committed files to GDS, every check of the sign-off command in both modes at every corner,
+# then the project's own checks: scan shift through every chain of the final netlist, the four-state run, and the
+# clock, utilization and Vt reports. Each verdict goes to build/signoff/verdicts.txt. Anything short of SIGNOFF
+# PASS, or any own check that fails, fails the target once all have run.
+.PHONY: signoff
+SIGNOFF_ARGS ?=
+signoff: gds
+	mkdir -p build/signoff
+	: > build/signoff/verdicts.txt
+	status=0; \
+	check() { name=$$1; log=build/signoff/$$1.log; shift; \
+	    if "$$@" > $$log 2>&1; then echo "PASS $$name"; else echo "FAIL $$name (see $$log)"; status=1; fi \
+	        >> build/signoff/verdicts.txt; }; \
+	signoff run signoff/rambutan_scl.toml $(SIGNOFF_ARGS) > build/signoff/signoff.log 2>&1 || true; \
+	verdict=$$(tail -1 build/signoff/signoff.log); \
+	echo "$$verdict (see build/signoff/signoff.log)" >> build/signoff/verdicts.txt; \
+	[ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	check scan_shift tests/scan/run_scan_shift.sh $(BACKEND_BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt \
+	    build/signoff/scan_shift; \
+	check four_state tests/four_state/run_four_state.sh build/signoff/four_state; \
+	check backend_reports $(MAKE) backend_reports; \
+	cat build/signoff/verdicts.txt; \
+	exit $$status

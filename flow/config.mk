@@ -36,12 +36,18 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 2.16
-# Until the RTL freezes, the outline follows the synthesized area. Then its width and height in um go here.
-export CORE_SIZE ?=
+# The outline that 54% starting utilization gave the frozen RTL (run place-320: cells 5,521.4 um2 and macros
+# 2,094.0 um2 over a core of 150.23 x 93.96 um), now fixed in um. Empty, it follows the synthesized area again.
+export CORE_SIZE ?= 150.228 93.96
 export SITE = asap7sc7p5t
 export MACRO_HALO = 1.0
 export MACRO_CHANNEL = 17.0
 export MIN_ROW_GAP = 14.0
+# The channels of facing macro pairs on the sides named lose their rows beyond MACRO_PIN_STRIP um from the halo
+# of either pin edge. None are named: without rows in the west channels, the logic that they held crowded the
+# core and global routing overflowed more (run gr-320-channels).
+export MACRO_PIN_STRIP = 0.0
+export CHANNEL_BLOCK_SIDES =
 export FETCH_FENCE_UTILIZATION = 0.55
 export PIN_LAYERS_WEST_EAST = M4 M6
 export PIN_LAYERS_NORTH_SOUTH = M5

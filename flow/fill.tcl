@@ -1,5 +1,5 @@
 source flow/stage_report.tcl
-set database $build/5_2_detail_route.odb
+set database $build/5_3_eco.odb
 set ::clock_tree_built 1
 source flow/open.tcl
 
@@ -24,4 +24,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 50 [format "%d filler cells placed in %.1f min." $fillers \
     [expr {([clock seconds] - $stage_start) / 60.0}]]
 
-write_db $build/5_3_fill.odb
+write_db $build/5_4_fill.odb

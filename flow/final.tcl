@@ -1,5 +1,5 @@
 source flow/stage_report.tcl
-set database $build/5_3_fill.odb
+set database $build/5_4_fill.odb
 set ::clock_tree_built 1
 source flow/open.tcl
 

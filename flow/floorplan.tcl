@@ -161,6 +161,65 @@ foreach box $macro_boxes {
     }
 }
 
+# CHANNELS
+# A channel of a facing pair on the sides named holds no rows: it carries the macros' pin wires only. Every net
+# from a channel to the core crosses the inner macro, where M6 is the only horizontal layer (the macros block
+# M1 to M4 and M8 carries supply straps). With the west channels open, the placer filled them with corrector
+# and update queue logic, and global routing overflowed over the inner west macros. Strips of rows along the
+# pin edges (MACRO_PIN_STRIP) would need their own M9 straps, at 5.4 um a net, to be supplied.
+proc block_channel {outer inner} {
+    set outer_box [$outer getBBox]
+    set inner_box [$inner getBBox]
+    set strip [expr {$::halo + $::env(MACRO_PIN_STRIP)}]
+    if {[um [$outer_box xMax]] < [um [$inner_box xMin]]} {
+        set x0 [expr {[um [$outer_box xMax]] + $strip}]
+        set x1 [expr {[um [$inner_box xMin]] - $strip}]
+    } else {
+        set x0 [expr {[um [$inner_box xMax]] + $strip}]
+        set x1 [expr {[um [$outer_box xMin]] - $strip}]
+    }
+    set y0 [um [$outer_box yMin]]
+    set y1 [um [$outer_box yMax]]
+    if {$x1 - $x0 < 1.0} {
+        utl::error FLW 7 "The channel beside [$outer getName] is too narrow for its pin strips."
+    }
+    cut_rows [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    utl::info FLW 8 [format "Cut the rows in channel middle %.2f %.2f %.2f %.2f." $x0 $y0 $x1 $y1]
+}
+# The rows are cut rather than covered by a placement blockage: the global placer charges every blockage to each
+# fence region as well, and the fetch fences then have no free area (GPL-0305). Sites end on the row's grid.
+proc cut_rows {x0 y0 x1 y1} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+            continue
+        }
+        set site [$row getSite]
+        set step [$row getSpacing]
+        lassign [$row getOrigin] row_x row_y
+        set orient [$row getOrient]
+        set name [$row getName]
+        set sites [$row getSiteCount]
+        set left_sites [expr {max(0, ($x0 - $row_x) / $step)}]
+        set right_first [expr {min($sites, ($x1 - $row_x + $step - 1) / $step)}]
+        odb::dbRow_destroy $row
+        if {$left_sites > 0} {
+            odb::dbRow_create $::block ${name}_w $site $row_x $row_y $orient HORIZONTAL $left_sites $step
+        }
+        if {$sites - $right_first > 0} {
+            odb::dbRow_create $::block ${name}_e $site [expr {$row_x + $right_first * $step}] $row_y $orient \
+                HORIZONTAL [expr {$sites - $right_first}] $step
+        }
+    }
+}
+set pairs [dict create west [list [lrange $banks 0 1] [lrange $banks 2 3]] \
+    east [list [lrange $ways 0 1] [lrange $ways 2 3] [lrange $banks 4 5]]]
+foreach side $::env(CHANNEL_BLOCK_SIDES) {
+    foreach pair [dict get $pairs $side] {
+        block_channel {*}$pair
+    }
+}
+
 # TAPS
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $halo -halo_width_y $halo

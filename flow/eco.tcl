@@ -1,0 +1,106 @@
+source flow/stage_report.tcl
+set database $build/5_2_detail_route.odb
+set ::clock_tree_built 1
+source flow/open.tcl
+
+# PARASITICS
+# The routed block's own extraction, read once for each corner.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_2_detail_route.spef
+}
+report_stage 5_3_eco_before
+
+# WHAT THE ROUTED BLOCK HOLDS
+# Each instance's place and master, and each net's pins, so that the nets an edit touches can be found after.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set block [ord::get_db_block]
+array set was_placed {}
+foreach inst [$block getInsts] {
+    set was_placed([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+array set had_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        set had_pins([$net getName]) [net_pins $net]
+    }
+}
+
+source flow/route_layers.tcl
+
+# REPAIR
+# Setup and then hold on the extracted parasitics, with the delay cells free. The margin covers the difference
+# between this session's extraction and sign-off's.
+global_route -start_incremental
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# LEGALIZE
+# Only new and resized cells move: every other cell is locked while the placer runs, and its status restored.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists was_placed($name)] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex $was_placed($name) 2] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# NETS TO ROUTE AGAIN
+# A net is routed again when it is new, when its pins changed, or when one of its cells moved or changed.
+set touched {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {![info exists had_pins($name)] || $had_pins($name) ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists was_placed($name)]} {
+        incr new_cells
+    } elseif {$was_placed($name) ne [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+        incr changed_cells
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 60 [format "ECO: %d new cells, %d moved or resized, %d nets to route again." \
+    $new_cells $changed_cells [dict size $touched]]
+
+# ROUTE
+global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt -verbose
+source flow/routed_views.tcl
+route_in_detail 5_3_eco
+global_connect
+write_routed_views 5_3_eco

@@ -1,0 +1,52 @@
+Global route at BIAS_DEPTH 320: overflow over the inner west macros
+===================================================================
+
+Commit 6a41e98 plus the backend commit after it (the scripts with the
+global-route fix), BIAS_DEPTH 320, 8 threads, from a clean build. Placement
+repeated run place-320 exactly (8,410 um2, 60%). The clock tree stage then
+gave:
+
+::
+
+    corner    setup WNS    setup TNS  failing   hold WNS     hold TNS  failing
+    slow           -7.5       -146.8                28.4          0.0
+    fast          244.7          0.0                 5.4          0.0
+    both                                   60                                0
+    max slew 1, max capacitance 0 violations
+    elapsed 12.7 min
+    Design area 9996 um^2 71% utilization.
+
+Global routing did not converge. After 50 rip-up rounds the router dropped
+the trunk rule of one clock net and started again, once for each net:
+
+::
+
+    [INFO GRT-0102] Start extra iteration 49/50
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: delaynet_47_clk_core
+    [INFO GRT-0102] Start extra iteration 1/50
+
+The run was stopped after 40 minutes in that stage. A copy of the tree
+database was routed with the trunk rules removed, five rounds and congestion
+allowed, to see where the overflow lies:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              307267        167702           54.58%             3 /  0 / 753
+    M4              348851        197358           56.57%             7 /  0 / 2978
+    M6              277600        136946           49.33%             4 /  1 / 783
+    Total          1992449        935463           46.95%            15 /  5 / 4895
+
+Of 1,593 overflowing gcells, all but a few hundred lie over the inner west
+macros (x 26.5 to 36 um) with a horizontal capacity of 6: the macros block
+M1 to M4, M7 is vertical and M8 carries supply straps, so M6 is the only
+horizontal layer there. The demand reached 10 or 11 a gcell. A count on the
+tree database found 7,196 cells (942 um2) in the channels of the facing
+pairs, and in the west channel they were corrector pipeline registers, the
+update queue, a bias table and the record register, none of them tied to the
+macro pins; every net from them to the core crosses the inner macro. The east
+channels, which hold the loop predictor's own logic, routed.
+
+Fix: the floorplan blocks the middle of each west channel and leaves strips
+of 3 um beyond the halo along both pin edges (``CHANNEL_BLOCK_SIDES``,
+``MACRO_PIN_STRIP``). The outline is unchanged.

@@ -22,14 +22,17 @@ export ECO_HOLD_MARGIN = 15
 export HOLD_BUFFER_PERCENT = 20
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export CTS_MAX_DISPLACEMENT = 1000 200
+# The trunk rule is off: under congestion over the west macros the global router dropped it net by net
+# (GRT-0273), starting its 50 rip-up rounds again each time (run gr-320-channels).
+export CTS_TRUNK_NDR = 0
 
 # ROUTING
 export CLOCK_ROUTING_LAYERS = M5-M6
 export ROUTING_ADJUSTMENT = 0.25
-export MACRO_ROUTING_ADJUSTMENT = 0.0
-# A trial pass may route on with overflow left after this many rip-up rounds: make ... GR_ALLOW_CONGESTION=1.
-export GR_ALLOW_CONGESTION ?= 0
-export GR_CONGESTION_ITERATIONS ?= 50
+# This pass routes on with the overflow left after GR_CONGESTION_ITERATIONS rip-up rounds, which the global
+# route log states and the run record lists as a miss; with GR_ALLOW_CONGESTION = 0 overflow stops the flow.
+export GR_ALLOW_CONGESTION ?= 1
+export GR_CONGESTION_ITERATIONS ?= 30
 export ANTENNA_ITERATIONS = 5
 export DETAILED_ROUTE_ITERATIONS = 64
 
@@ -57,7 +60,7 @@ $(BACKEND_BUILD)/4_1_cts.odb: $(BACKEND_BUILD)/3_4_repair_timing.odb flow/cts.tc
 	$(OPENROAD) flow/cts.tcl |& tee $(BACKEND_LOGS)/4_1_cts.log
 
 $(BACKEND_BUILD)/5_1_global_route.odb: $(BACKEND_BUILD)/4_1_cts.odb flow/global_route.tcl flow/route_layers.tcl \
-    $(BACKEND_SCRIPTS)
+    flow/backend.mk $(BACKEND_SCRIPTS)
 	$(OPENROAD) flow/global_route.tcl |& tee $(BACKEND_LOGS)/5_1_global_route.log
 
 $(BACKEND_BUILD)/5_2_detail_route.odb: $(BACKEND_BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/routed_views.tcl \

@@ -281,7 +281,7 @@ check_placement -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 
 # TRUNK RULE
-# Twice the spacing on every clk_core net that drives only tree buffers. The width stays at the minimum,
+# With CTS_TRUNK_NDR = 1, twice the spacing on every clk_core net that drives only tree buffers. The width stays at the minimum,
 # because the kit's deck forbids M5 and M6 wires of an even multiple of the minimum width (M5.W.3, M6.W.3).
 set ndr_spacing {}
 foreach layer {M5 M6} {
@@ -300,10 +300,14 @@ foreach {net depth} $tree_nets {
         lappend trunk_nets [$net getName]
     }
 }
-foreach name $trunk_nets {
-    assign_ndr -ndr clock_trunk -net $name
+if {$::env(CTS_TRUNK_NDR)} {
+    foreach name $trunk_nets {
+        assign_ndr -ndr clock_trunk -net $name
+    }
+    utl::info FLW 23 "Trunk rule on [llength $trunk_nets] of [expr {[llength $tree_nets] / 2}] clk_core tree nets."
+} else {
+    utl::info FLW 23 "No trunk rule (CTS_TRUNK_NDR = 0) on the [llength $trunk_nets] clk_core trunk nets."
 }
-utl::info FLW 23 "Trunk rule on [llength $trunk_nets] of [expr {[llength $tree_nets] / 2}] clk_core tree nets."
 
 # SUPPLIES
 global_connect

@@ -99,7 +99,8 @@ utl::info FLW 60 [format "ECO: %d new cells, %d moved or resized, %d nets to rou
     $new_cells $changed_cells [dict size $touched]]
 
 # ROUTE
-global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt -verbose
+set congestion_report $build/reports/5_3_eco_congestion.rpt
+route_or_stop -end_incremental
 source flow/routed_views.tcl
 route_in_detail 5_3_eco
 global_connect

@@ -7,26 +7,9 @@ source flow/open.tcl
 source flow/route_layers.tcl
 
 # ROUTE
-# The router fails on overflow left after its last layer assignment, and that is the judgement here. Its
-# congestion report can list gcells of the two-dimensional stage even when the final layers have none. With
-# GR_ALLOW_CONGESTION = 1 a pass goes on to detailed routing with the overflow that is left, which the log
-# states; such a pass is a trial, and its overflow a miss.
 set congestion_report $build/reports/5_1_congestion.rpt
 file mkdir [file dirname $congestion_report]
 pin_access
-set allow_congestion [expr {[info exists ::env(GR_ALLOW_CONGESTION)] && $::env(GR_ALLOW_CONGESTION)}]
-proc route_or_stop {args} {
-    if {$::allow_congestion} {
-        global_route -congestion_report_file $::congestion_report -verbose -allow_congestion \
-            -congestion_iterations $::env(GR_CONGESTION_ITERATIONS) {*}$args
-        if {[file exists $::congestion_report] && [file size $::congestion_report] > 0} {
-            utl::warn FLW 32 "Global routing left overflow, see $::congestion_report; going on as GR_ALLOW_CONGESTION is set."
-        }
-    } elseif {[catch {global_route -congestion_report_file $::congestion_report -verbose {*}$args} message]} {
-        write_db $::build/5_1_global_route_failed.odb
-        utl::error FLW 30 "Global routing stopped: $message"
-    }
-}
 route_or_stop
 
 estimate_parasitics -global_routing

@@ -3,16 +3,21 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
-# Over a macro, M5 to M7 have no cell pins to reach, and the stacks down to the macro's supply bars are
-# obstructions that the router counts by themselves, so less capacity is held back there. Every net from a
-# west channel crosses the inner macro on M6.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set area [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-        foreach layer {M5 M6 M7} {
-            set_global_routing_region_adjustment $area -layer $layer -adjustment $::env(MACRO_ROUTING_ADJUSTMENT)
+# route_or_stop ARGS: global_route with ARGS. The router fails on overflow left after its last layer assignment,
+# and that is the judgement here. Its congestion report ($::congestion_report) can list gcells of the
+# two-dimensional stage even when the final layers have none. With GR_ALLOW_CONGESTION = 1 a pass goes on to
+# detailed routing with the overflow that is left, which the log states; such a pass is a trial, and its
+# overflow a miss.
+set ::allow_congestion [expr {[info exists ::env(GR_ALLOW_CONGESTION)] && $::env(GR_ALLOW_CONGESTION)}]
+proc route_or_stop {args} {
+    if {$::allow_congestion} {
+        global_route -congestion_report_file $::congestion_report -verbose -allow_congestion \
+            -congestion_iterations $::env(GR_CONGESTION_ITERATIONS) {*}$args
+        if {[file exists $::congestion_report] && [file size $::congestion_report] > 0} {
+            utl::warn FLW 32 "Global routing left overflow, see $::congestion_report; going on as GR_ALLOW_CONGESTION is set."
         }
+    } elseif {[catch {global_route -congestion_report_file $::congestion_report -verbose {*}$args} message]} {
+        write_db $::build/global_route_failed.odb
+        utl::error FLW 30 "Global routing stopped: $message"
     }
 }

@@ -222,9 +222,44 @@ proc distance {a b} {
     lassign [center $b] bx by
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
+# Within a domain the flops of one clock net (one clock gate, or the ungated net) follow each other, groups in
+# serpentine order of their centres. A chain then passes between two gated branches of the tree once a group,
+# not at nearly every link: with the flops of all groups interleaved by place, 4,218 of the 4,871 hold buffers
+# after the tree stood in front of scan inputs (run gr-320-channels).
+proc grouped_order {insts} {
+    set groups [dict create]
+    foreach inst $insts {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [center $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        set row [expr {int(($y - [$::core yMin]) / $::band)}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $net]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        set part [serpentine [dict get $groups [lindex $item 2]]]
+        if {[llength $order] > 0 && [distance [lindex $order end] [lindex $part end]] <
+            [distance [lindex $order end] [lindex $part 0]]} {
+            set part [lreverse $part]
+        }
+        lappend order {*}$part
+    }
+    utl::info DFT 14 "[dict size $groups] clock groups in order."
+    return $order
+}
 set order {}
 foreach domain $domains {
-    set part [serpentine [dict get $domain_flops $domain]]
+    set part [grouped_order [dict get $domain_flops $domain]]
     if {[llength $order] > 0 && [distance [lindex $order end] [lindex $part end]] <
         [distance [lindex $order end] [lindex $part 0]]} {
         set part [lreverse $part]

@@ -27,7 +27,9 @@ export CTS_MAX_DISPLACEMENT = 1000 200
 export CTS_TRUNK_NDR = 0
 
 # ROUTING
-export CLOCK_ROUTING_LAYERS = M5-M6
+# Clock nets may use M4 to M7. Held to M5 and M6, the 3,600 clock nets (most of them behind clock gates) left
+# 1,065 gcells of overflow on those two layers after layer assignment; on M4 to M7, 107.
+export CLOCK_ROUTING_LAYERS = M4-M7
 export ROUTING_ADJUSTMENT = 0.25
 # This pass routes on with the overflow left after GR_CONGESTION_ITERATIONS rip-up rounds, which the global
 # route log states and the run record lists as a miss; with GR_ALLOW_CONGESTION = 0 overflow stops the flow.
@@ -61,6 +63,7 @@ $(BACKEND_BUILD)/4_1_cts.odb: $(BACKEND_BUILD)/3_4_repair_timing.odb flow/cts.tc
 
 $(BACKEND_BUILD)/5_1_global_route.odb: $(BACKEND_BUILD)/4_1_cts.odb flow/global_route.tcl flow/route_layers.tcl \
     flow/backend.mk $(BACKEND_SCRIPTS)
+	mkdir -p $(BACKEND_LOGS)
 	$(OPENROAD) flow/global_route.tcl |& tee $(BACKEND_LOGS)/5_1_global_route.log
 
 $(BACKEND_BUILD)/5_2_detail_route.odb: $(BACKEND_BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/routed_views.tcl \

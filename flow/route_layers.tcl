@@ -1,5 +1,5 @@
 # Routing layers and the global router's capacity, for global routing and for the ECO's incremental routing.
-# Signals on M2 to M7, the clock tree on M5 and M6. M8 and M9 carry only the supply straps.
+# Signals on M2 to M7, the clock nets on CLOCK_ROUTING_LAYERS. M8 and M9 carry only the supply straps.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 

@@ -203,11 +203,26 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set band [expr {sqrt(3.0 * $core_area / [llength $chain_flops])}]
 utl::info DFT 11 [format "Serpentine bands %.2f um high." [expr {$band / $dbu}]]
+# The band suits the flops' own spread: sqrt(3 / density) over their bounding box, so that a group spread thinly
+# over the die is not swept by bands cut for the density of all flops.
 proc serpentine {insts} {
+    set x0 inf
+    set y0 inf
+    set x1 -inf
+    set y1 -inf
+    foreach inst $insts {
+        lassign [center $inst] x y
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    set spread [expr {max(1.0, double($x1 - $x0)) * max(1.0, double($y1 - $y0))}]
+    set band [expr {max($::band, sqrt(3.0 * $spread / [llength $insts]))}]
     set keyed {}
     foreach inst $insts {
         lassign [center $inst] x y
-        set row [expr {int(($y - [$::core yMin]) / $::band)}]
+        set row [expr {int(($y - $y0) / $band)}]
         set along [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $along $inst]
     }
@@ -254,12 +269,34 @@ proc grouped_order {insts} {
         }
         lappend order {*}$part
     }
-    utl::info DFT 14 "[dict size $groups] clock groups in order."
+    return $order
+}
+# Grouped over the whole die, the chains spanned 57,700 um from flop to flop, against 12,700 um in plain
+# serpentine order: the groups are spread. So the die is cut into tiles of SCAN_TILE um, taken in serpentine
+# order, and the flops of one tile are grouped by clock net.
+proc tiled_order {insts} {
+    set tile [expr {[setting SCAN_TILE 10] * $::dbu}]
+    set tiles [dict create]
+    foreach inst $insts {
+        lassign [center $inst] x y
+        set row [expr {int(($y - [$::core yMin]) / $tile)}]
+        set column [expr {int(($x - [$::core xMin]) / $tile)}]
+        dict lappend tiles [list $row [expr {$row % 2 ? -$column : $column}]] $inst
+    }
+    set order {}
+    foreach key [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $tiles]]] {
+        set part [grouped_order [dict get $tiles $key]]
+        if {[llength $order] > 0 && [distance [lindex $order end] [lindex $part end]] <
+            [distance [lindex $order end] [lindex $part 0]]} {
+            set part [lreverse $part]
+        }
+        lappend order {*}$part
+    }
     return $order
 }
 set order {}
 foreach domain $domains {
-    set part [grouped_order [dict get $domain_flops $domain]]
+    set part [tiled_order [dict get $domain_flops $domain]]
     if {[llength $order] > 0 && [distance [lindex $order end] [lindex $part end]] <
         [distance [lindex $order end] [lindex $part 0]]} {
         set part [lreverse $part]
@@ -301,6 +338,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lappend chains $members
 }
+
+set hops 0
+set group_changes 0
+foreach members $chains {
+    for {set i 1} {$i < [llength $members]} {incr i} {
+        set a [lindex $members [expr {$i - 1}]]
+        set b [lindex $members $i]
+        incr hops [distance $a $b]
+        if {[[[$a findITerm CLK] getNet] getName] ne [[[$b findITerm CLK] getNet] getName]} {
+            incr group_changes
+        }
+    }
+}
+utl::info DFT 15 [format "Chains span %.0f um from flop to flop, and change clock net at %d links." \
+    [expr {double($hops) / $dbu}] $group_changes]
 
 # STITCH
 set scan_enable [port_input_net scan_en]

@@ -47,6 +47,33 @@ update queue, a bias table and the record register, none of them tied to the
 macro pins; every net from them to the core crosses the inner macro. The east
 channels, which hold the loop predictor's own logic, routed.
 
-Fix: the floorplan blocks the middle of each west channel and leaves strips
-of 3 um beyond the halo along both pin edges (``CHANNEL_BLOCK_SIDES``,
-``MACRO_PIN_STRIP``). The outline is unchanged.
+A first fix covered the middle of each west channel with a placement blockage.
+Global placement then diverged in the fetch fences (GPL-0305), since the
+placer charged the blockage's 605 um2 to each fence region as fixed area
+(``Fixed instances area: 609.911 um^2`` in a region of 190.572 um2). Rows
+kept in strips along the pin edges would have had no M9 strap pair to feed
+them (PDN-0179). The trial that followed cut all rows in the west channels.
+Placement and the tree went through (setup -0.2 ps at SS, hold +18.3 ps SS and
++9.0 ps FF after the tree, 31 min), but the logic that had stood in the
+channels crowded the core, and global routing overflowed more. A copy routed
+with three rounds and the trunk rules removed gave:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              312543        190872           61.07%             7 /  0 / 6396
+    M4              349625        246208           70.42%             6 /  0 / 6444
+    M6              267672        170228           63.60%             5 /  1 / 3074
+    Total          1973527       1143802           57.96%            20 / 12 / 16714
+
+with the overflow now spread over the north-west of the core as well as over
+the inner west macros. The rows went back into the channels.
+
+Fix in use: over the macros the global router holds back none of M5 to M7
+(``MACRO_ROUTING_ADJUSTMENT`` = 0, in ``flow/route_layers.tcl``), since no
+cell pin lies under them and the stacks to the macro supply bars count as
+obstructions by themselves. Over an inner west macro that raises the
+horizontal capacity from 6 a gcell towards the 8.9 tracks of M6. The demand
+there reached 10 or 11, so this alone may not clear it; the next fix binds
+the counter extraction of each bank to its channel, so that 6 bits a bank
+cross the inner macro instead of 60.

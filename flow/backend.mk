@@ -19,6 +19,7 @@ export SRAM_CLOCK_PS_PER_UM = 0.5
 export HOLD_MARGIN = 10
 # The routed block's hold repair keeps this much over sign-off's zero.
 export ECO_HOLD_MARGIN = 15
+export ECO_ROUTE_TRIES = 6
 export HOLD_BUFFER_PERCENT = 20
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export CTS_MAX_DISPLACEMENT = 1000 200

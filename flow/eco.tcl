@@ -102,6 +102,33 @@ utl::info FLW 60 [format "ECO: %d new cells, %d moved or resized, %d nets to rou
 set congestion_report $build/reports/5_3_eco_congestion.rpt
 route_or_stop -end_incremental
 source flow/routed_views.tcl
-route_in_detail 5_3_eco
+# The router can stop on a pin that lost its access point next to a new cell (DRT-1231), on a net that the ECO
+# did not touch. That net's wires are taken off too, and the route is run again, up to ECO_ROUTE_TRIES times.
+for {set try 1} {1} {incr try} {
+    # The error carries only its code, so the router's messages are caught to find the pin, and printed.
+    utl::redirectStringBegin
+    set failed [catch {route_in_detail 5_3_eco} message]
+    set route_log [utl::redirectStringEnd]
+    puts -nonewline $route_log
+    if {!$failed} {
+        break
+    }
+    if {$try >= $::env(ECO_ROUTE_TRIES) || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+        utl::error FLW 63 "ECO route stopped: $message"
+    }
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 64 "ECO route stopped on $pin, which names no instance: $message"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 65 "ECO route try $try stopped on $pin; net [$net getName] taken off and routed again."
+}
 global_connect
 write_routed_views 5_3_eco

@@ -55,3 +55,21 @@ that rests on the SRAMs' typical-only Liberty is an estimate.
      - yes (1 track in several gcells)
      - not reached
      - 9,186
+   * - `route-256 <route_256.rst>`_
+     - working tree after 6a41e98, BIAS_DEPTH 256
+     - detailed route
+     - +142.3
+     - 0
+     - -10.0 (SS), -14.8 (FF), 24 endpoints
+     - none left
+     - router report not read
+     - 9,195
+   * - `gr-320-channels <gr_320_channels.rst>`_
+     - 57fa1df, then trials toward 7386a03, BIAS_DEPTH 320
+     - global route did not converge
+     - -7.5 after the tree
+     - -147
+     - +28.4 (SS), +5.4 (FF) after the tree
+     - 4,895 in a five-round trial
+     - not reached
+     - 9,996

@@ -1,10 +1,14 @@
 include = "signoff/rambutan_scl.limits.toml"
 design = "design.json"
 
+# The back-end build folder, for a trial in a folder of its own: signoff run ... -D backend=build/OTHER
+[vars]
+backend = "build/flow"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$backend/6_final.odb"
+gds = "$backend/6_final.gds"
 
 # MACROS
 # The kit's Liberty carries placeholder clock and leakage power. The flow's copies drop it, so the IR analysis

@@ -15,11 +15,11 @@ exactly two cycles. It is one flat ASAP7 block, `rambutan_scl`, for 900 MHz
 The picture is the placed database of run place-320 (macros in the west and
 east columns, the fetch feedthrough band along the north edge).
 
-**Status: not signed off.** The block is placed with setup met at SS under
-ideal clocks. The clock tree and routing stages exist and were tried once;
-global routing still overflows, so no routed database, GDS or full sign-off
-run exists yet, and no sign-off item has a verdict beyond the function checks
-and the early run. The open items are listed at the end.
+**Status: not signed off.** The RTL is frozen at 2ef398c (see RTL freeze).
+The block goes through every stage to GDS with `make gds`, and `make signoff`
+runs the sign-off command and the project's own checks on the result. The
+figures below say which stage and run they come from; the open items are
+listed at the end.
 
 ## Targets against measured results
 
@@ -31,17 +31,27 @@ and the early run. The open items are listed at the end.
 | coverage | 90% lines and branches | 100% lines, 99.2% branches | bench, b4c4876 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | bench, b4c4876 |
 | setup at SS, 5% OCV, 33 ps uncertainty | slack at least 0 | +2.8 ps placed, ideal clocks (estimate) | place-320, 2ef398c |
-| setup after the clock tree | slack at least 0 | -16.4 ps at 256 entries (estimate) | cts-256 |
-| hold at SS and FF | slack at least 0 | +35.3 ps SS, +7.2 ps FF after the tree at 256 entries (estimate) | cts-256 |
+| setup after the clock tree | slack at least 0 | -2.0 ps (estimate) | pass-320, 099af03 |
+| hold at SS and FF after the tree | slack at least 0 | +21.3 ps SS, +6.5 ps FF (estimate) | pass-320 |
+| global route overflow | none | 0 | pass-320 |
 | cells as placed | about 47,000 | 42,158 instances with 2,380 taps and 10 macros, before the tree | place-320, 2ef398c |
-| starting utilization | 54% | 54.0%, core 150.2 x 94.0 um | place-320, 2ef398c |
+| starting utilization | 54% | 54.0%, core 150.228 x 93.960 um, die 154.548 x 98.280 um | place-320, 2ef398c |
 | static IR drop | 2% per rail | not run | |
-| Vt mix after closure | SLVT at most 28%, RVT at least 30% | not run on a routed database (placed: SLVT 23 cells) | place-320 |
+| Vt mix after closure | SLVT at most 28%, RVT at least 30% | not run on a routed database | |
 | DRC, LVS, sign-off | SIGNOFF PASS | not run | |
 
 Timing figures before sign-off come from the flow's own estimates and the
 SRAMs' typical-only Liberty, so they are estimates. Run records are in
-`runs/`.
+`runs/`. The block is flat: timing across a hierarchy of hardened blocks does
+not apply to it, and its single timing run covers every path.
+
+## RTL freeze
+
+The RTL is frozen at commit 2ef398c, the last change to `rtl/`, with
+`BIAS_DEPTH` = 320. The outline that 54% starting utilization gave it is
+fixed in `flow/config.mk` (`CORE_SIZE`): core 150.228 x 93.960 um, die
+154.548 x 98.280 um. From here an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 ## Layout of the repository
 
@@ -82,8 +92,14 @@ and the four-state Icarus run with its fault case.
 | `make synth` | `build/flow/1_synth.v` |
 | `make floorplan` | floorplan, grid and scan flop swap |
 | `make place` | placed, stitched and repaired database with a timing report |
-| `make cts`, `global_route`, `detail_route`, `fill`, `final`, `gds` | the back-end stages in `flow/backend.mk` |
+| `make cts`, `global_route`, `detail_route`, `eco`, `fill`, `final`, `gds` | the back-end stages in `flow/backend.mk`; `eco` repairs setup and hold on the routed block's extraction and routes the touched nets again |
+| `make backend_reports` | the project's own clock (SS, TT, FF), utilization and Vt mix reports on the final database |
+| `make signoff` | everything to GDS, then `signoff run signoff/rambutan_scl.toml` on every check (modes func and shift, SS, TT and FF), the scan shift simulation through every chain of the final netlist, the four-state run and `backend_reports`; verdicts in `build/signoff/verdicts.txt`, and the target fails unless the sign-off says SIGNOFF PASS and every own check passes |
 | `make ci` | the continuous-integration checks |
+
+The flow runs at 8 threads (`THREADS` in `flow/config.mk`); a run repeats
+exactly at a fixed thread count. `make gds` from a clean build takes about
+two hours on this machine, most of it in detailed routing.
 
 ## Open items
 

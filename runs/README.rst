@@ -73,3 +73,12 @@ that rests on the SRAMs' typical-only Liberty is an estimate.
      - 4,895 in a five-round trial
      - not reached
      - 9,996
+   * - `pass-320 <pass_320.rst>`_
+     - 099af03 (RTL 2ef398c), BIAS_DEPTH 320
+     - GDS and a whole sign-off run, without the ECO; SIGNOFF FAIL
+     - -371.6
+     - -51,470
+     - -34.5 (FF), -21.0 (TT)
+     - 0
+     - 0 router markers; 2 deck markers (M8.S.5)
+     - 9,790

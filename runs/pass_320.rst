@@ -116,3 +116,63 @@ detailed router stopped on a pin that it could no longer reach:
     [ERROR DRT-1231] Pin u_corrector.u_bias0.g_entry\[304\].value_q\[3\]$_DFF_P_/SE does not have access point
 
 The ECO now takes such a net's wires off and routes again, up to six times.
+
+Whole sign-off run
+------------------
+
+The ECO's route did not finish in time for this record, so the routed block
+without the ECO was carried through fill, the final views and the GDS in a
+folder of its own (``build/noeco``: the detailed-route database copied as the
+ECO's output), and the sign-off command ran on every check against it:
+``signoff run signoff/rambutan_scl.toml -D backend=build/noeco``. This is not
+the ``make signoff`` run, which goes through the ECO.
+
+::
+
+    SIGNOFF FAIL rambutan_scl (not signed off): 23 passed; failed: ir, drc, slack, clocks, electrical, record;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+Passed: lock, placement, size, structure, grid, crossings, design, lvs
+(metal traced to pins; the kit has no LVS deck), equiv, parasitics, corners,
+macros, bench, routing, coverage, rtl, power (58.9 mW), gatesim, exceptions,
+constrained, sdc, mutants, goals. Failed, each now a row of
+``signoff/pending``:
+
+::
+
+    fail setup/func/SS: -0.37155 ns, p_bias1_offset_q[11] to h_bias1_value_q[5]; 1659 of 20896 endpoints miss
+    fail output_setup/func/SS: -0.005461 ns, u_core_reset.stage2 to update_valid
+    fail hold/func/TT: -0.02095 ns; hold/func/FF: -0.034497 ns, bias0 entry to record_q[36]/SI
+    fail setup/shift/SS: -0.1714 ns, rst_core_n to u_bias1.g_entry[218].value_q[1]/D
+    fail output_setup/shift/SS: -3.6001 ns, rst_core_n to fetch_out_valid
+    fail hold/shift/SS: -0.16542 ns, u_cdc_handshake.word_sc_enable to sc_enable
+    fail slew/func/SS: 1028 pins over; worst fetch_out_line[109]/D 0.6525 ns (at most 0.32)
+    fail port_buffers: scan_in[0], scan_in[1] meet logic with no buffer
+    fail slew/func/TT (clocks): 152.39 ps (at most 60), 30 of 9530 clock pins
+    fail drop/VDD: 3.6063 % (at most 2), 25.2 mV at loop way 3; drop/VSS: 2.6251 %
+    fail rule/M8.S.5: 2 markers at (11.65, 8.86) and (11.65, 4.54)
+    error record: runs/signoff.csv has no row
+
+The project's own checks on the same final database: scan shift through all
+eight chains of the final netlist PASS (65 bits a chain, none wrong or
+unknown); four-state PASS (1,618 samples, no control output unknown); Vt mix
+PASS (RVT 86.2%, LVT 12.9%, SLVT 0.9%, fill, tap and decap aside);
+utilization FAIL (69.4% against the 68% that the flow's check allows; the
+plan allows 70%). Clock arrivals at SS from the extracted parasitics:
+
+::
+
+    group                      pins      min     mean      max     skew   off mean
+    input port registers        523    313.5    317.4    399.5     86.0       82.1
+    output port registers       448    301.2    330.3    400.0     98.9       69.7
+    scan port registers          15    319.6    348.4    367.9     48.3       28.8
+    SRAM clock pins              20    285.8    298.1    307.3     21.5       12.2
+    all clk_core registers     9480    285.8    346.6    446.9    161.1      100.3
+    SRAM clock pins lead the registers by 48.6 ps on average.
+
+Diagnosis and next fixes, in order: judge timing at global route, where it
+read -231 ps, not at the tree (-2 ps); read the bias tables in a compact
+placed block or in two stages; finish the ECO route (it stopped three times
+on pins without access next to new hold buffers beside bias table flops);
+buffer the test-mode reset bypass and the scan inputs; widen the M9 feed to
+the east loop ways; move the M8 straps off the west macro edge.

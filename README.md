@@ -10,10 +10,10 @@ the fetch partition. A 288-bit fetch bus crosses the block west to east in
 exactly two cycles. It is one flat ASAP7 block, `rambutan_scl`, for 900 MHz
 (1,111 ps) at SS, with ten SRAM macros and `BIAS_DEPTH` = 320.
 
-![Placed block, BIAS_DEPTH 320](doc/layout_placed.png)
+![Routed block, BIAS_DEPTH 320](runs/pass_320_routed.png)
 
-The picture is the placed database of run place-320 (macros in the west and
-east columns, the fetch feedthrough band along the north edge).
+The picture is the routed and filled block of run pass-320 (macros in the
+west and east columns, the fetch feedthrough band along the north edge).
 
 **Status: not signed off.** The RTL is frozen at 2ef398c (see RTL freeze).
 The block goes through every stage to GDS with `make gds`, and `make signoff`
@@ -34,11 +34,17 @@ listed at the end.
 | setup after the clock tree | slack at least 0 | -2.0 ps (estimate) | pass-320, 099af03 |
 | hold at SS and FF after the tree | slack at least 0 | +21.3 ps SS, +6.5 ps FF (estimate) | pass-320 |
 | global route overflow | none | 0 | pass-320 |
+| detailed route | no marker | 0 router markers, 0 antenna nets | pass-320 |
+| setup at SS, routed, extracted (sign-off) | slack at least 0 | -371.6 ps, 1,659 endpoints | pass-320, no ECO |
+| hold, routed (sign-off) | slack at least 0 | -34.5 ps FF, -21.0 ps TT | pass-320, no ECO |
 | cells as placed | about 47,000 | 42,158 instances with 2,380 taps and 10 macros, before the tree | place-320, 2ef398c |
 | starting utilization | 54% | 54.0%, core 150.228 x 93.960 um, die 154.548 x 98.280 um | place-320, 2ef398c |
-| static IR drop | 2% per rail | not run | |
-| Vt mix after closure | SLVT at most 28%, RVT at least 30% | not run on a routed database | |
-| DRC, LVS, sign-off | SIGNOFF PASS | not run | |
+| core utilization, final | at most 70% (plan) | 69.4% (the flow's own check allows 68%, and fails) | pass-320 |
+| static IR drop | 2% per rail | 3.61% VDD, 2.63% VSS (sign-off) | pass-320 |
+| Vt mix after closure | SLVT at most 28%, RVT at least 30% | SLVT 0.9%, RVT 86.2% | pass-320 |
+| power at 900 MHz, workload | none set | 58.9 mW (sign-off, typical) | pass-320 |
+| scan shift, final netlist | every chain returns its pattern | 8 of 8 | pass-320 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, 6 fail (ir, drc with 2 markers, slack, clocks, electrical, record); LVS passes | pass-320, no ECO |
 
 Timing figures before sign-off come from the flow's own estimates and the
 SRAMs' typical-only Liberty, so they are estimates. Run records are in
@@ -103,12 +109,23 @@ two hours on this machine, most of it in detailed routing.
 
 ## Open items
 
-- Global routing overflows by one track in the west channel after the tree
-  (run cts-256), so no routed database exists.
-- The P-stage local history read-modify-write is the worst placed path
-  (+2.8 ps before the tree); the next fix folds the local history index when
-  the branch enters the queue.
-- IR drop, Vt mix, DRC, LVS, equivalence and timing with extracted parasitics
-  have not been run.
-- The scan shift simulation and the clock skew report exist but have not
-  been run on a routed database.
+Every sign-off miss stands in `signoff/pending` with its figure. In short:
+
+- Setup at SS misses by 371.6 ps after routing: the 320-entry bias tables
+  are read through an OR tree spread over the die. The ECO stage repaired
+  setup to -0.4 ps and hold to +15 ps on the extraction, but its route
+  stopped on pins without access (DRT-1231) and has not yet finished, so
+  the only whole sign-off run is on the routed block without the ECO.
+- Shift mode: the test-mode reset bypass is an unbuffered high-fanout path
+  (-3.6 ns to `fetch_out_valid`, -171 ps to the bias tables), and the
+  configuration word misses hold by 165 ps.
+- Slew (1,028 pins at SS), clock slew at 30 bias table clock pins (152 ps
+  at TT), two scan inputs without a port buffer.
+- IR drop 3.61% (VDD) and 2.63% (VSS) at the east loop ways; two M8 spacing
+  markers beside the west macro column.
+- `runs/signoff.csv` has no recorded run yet.
+- The project's own utilization check fails (69.4% against its 68%).
+- The cell count as placed (42,158) stays below the 47,000 estimate at the
+  largest `BIAS_DEPTH` (320).
+- Sign-off ran on the no-ECO folder (`-D backend=build/noeco`); `make
+  signoff` itself, through the ECO, has not yet run end to end.

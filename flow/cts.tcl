@@ -596,7 +596,8 @@ foreach round {1 2} {
     estimate_parasitics -placement
     report_stage 4_1_cts_repair_$round
 }
-optimize_mirroring
+source flow/mirror.tcl
+mirror_cells
 check_placement -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 

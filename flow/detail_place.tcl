@@ -4,7 +4,8 @@ source flow/open.tcl
 # LEGALIZE
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror_cells
 check_placement -verbose
 
 estimate_parasitics -placement

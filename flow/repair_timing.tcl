@@ -13,7 +13,8 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAI
 # LEGALIZE
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror_cells
 check_placement -verbose
 
 # SUPPLIES

@@ -148,15 +148,23 @@ backend_reports: $(BACKEND_BUILD)/6_final.odb
 	    CLOCK_REPORT_DB=$< CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_SPEF=$(BACKEND_BUILD)/6_final.spef \
 	        $(OPENROAD) flow/clock_report.tcl |& tee $(BACKEND_BUILD)/reports/6_clock_$$corner.rpt || status=1; \
 	done; \
-	UTILIZATION_DB=$< $(OPENROAD) flow/utilization.tcl |& tee $(BACKEND_BUILD)/reports/6_utilization.rpt || status=1; \
+	$(MAKE) check_utilization || status=1; \
 	VT_MIX_DB=$< $(OPENROAD) flow/vt_mix.tcl |& tee $(BACKEND_BUILD)/reports/6_vt_mix.rpt || status=1; \
 	exit $$status
+
+# Core utilization of the final database against the floorplan's bound. No prerequisite, so that it reads the
+# database as it stands.
+.PHONY: check_utilization
+check_utilization:
+	UTILIZATION_DB=$(BACKEND_BUILD)/6_final.odb $(OPENROAD) flow/utilization.tcl |& \
+	    tee $(BACKEND_BUILD)/reports/6_utilization.rpt
 
 # SIGN-OFF
 # The block from the committed files to GDS, every check of the sign-off command in both modes at every corner,
 # then the project's own checks: scan shift through every chain of the final netlist and its reset pulse case,
-# the four-state run, the clock, utilization and Vt reports, the timing record on sign-off's extraction, and the
-# hand-off views with the test of their timing models. Each verdict goes to build/signoff/verdicts.txt.
+# the four-state run, the clock, utilization and Vt reports, the timing record on sign-off's extraction, the power
+# report and the test of the views' timing models. The hand-off views are built first, since sign-off compares
+# the committed ones with them. Each verdict goes to build/signoff/verdicts.txt.
 # Anything short of SIGNOFF PASS, or any own check that fails, fails the target once all have run.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
@@ -167,6 +175,7 @@ signoff: gds
 	check() { name=$$1; log=build/signoff/$$1.log; shift; \
 	    if "$$@" > $$log 2>&1; then echo "PASS $$name"; else echo "FAIL $$name (see $$log)"; status=1; fi \
 	        >> build/signoff/verdicts.txt; }; \
+	check views $(MAKE) views; \
 	signoff run signoff/rambutan_scl.toml $(SIGNOFF_ARGS) > build/signoff/signoff.log 2>&1 || true; \
 	verdict=$$(tail -1 build/signoff/signoff.log); \
 	echo "$$verdict (see build/signoff/signoff.log)" >> build/signoff/verdicts.txt; \
@@ -178,7 +187,7 @@ signoff: gds
 	check four_state tests/four_state/run_four_state.sh build/signoff/four_state; \
 	check backend_reports $(MAKE) backend_reports; \
 	check record $(MAKE) record RECORD_SPEF=build/signoff/rambutan_scl/parasitics/%.spef; \
-	check views $(MAKE) views; \
+	check views_power $(MAKE) views_power; \
 	check model_test $(MAKE) model_test; \
 	cat build/signoff/verdicts.txt; \
 	exit $$status

@@ -4,7 +4,10 @@ export BIAS_DEPTH ?= 320
 export RTL_FILES = $(sort $(wildcard rtl/*.sv))
 export SDC_FILE = flow/rambutan_scl.sdc
 export FLOW_MODE = func
-export THREADS ?= 8
+# The committed views were built at this thread count, and sign-off compares them with the ones just built. Runs
+# at one count were compared; whether another count gives the same layout was not tried. make's command line
+# still sets it.
+export THREADS = 14
 
 # KIT
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

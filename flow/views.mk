@@ -6,12 +6,12 @@ VIEWS_FROM ?= $(BACKEND_BUILD)
 VIEWS_BUILD := build/views
 VIEWS_SIGNOFF := build/signoff/rambutan_scl
 VIEW_INPUTS := $(foreach file,odb def gds spef v,$(VIEWS_FROM)/6_final.$(file)) $(BUILD)/reports/scan_chains.txt \
-    $(MACRO_LIBS) $(VIEWS_SIGNOFF)/report.json
+    $(MACRO_LIBS)
 VIEW_ENV := VIEWS_DIR=$(VIEWS_BUILD) VIEWS_DB=$(VIEWS_FROM)/6_final.odb VIEWS_SPEF=$(VIEWS_FROM)/6_final.spef
 TEXT_VIEWS := rambutan_scl.lef rambutan_scl.v rambutan_scl_physical.v $(foreach corner,ss tt ff,rambutan_scl_$(corner).lib) \
     rambutan_scl_func.sdc rambutan_scl_shift.sdc rambutan_scl_scan.txt rambutan_scl.sha256
 
-.PHONY: views views_commit model_test
+.PHONY: views views_power views_commit model_test
 
 views:
 	for file in $(VIEW_INPUTS); do \
@@ -52,11 +52,17 @@ views:
 	        $(OPENROAD) flow/clock_report.tcl > $(VIEWS_BUILD)/reports/clock_$$corner.rpt 2>&1 \
 	        || { tail $(VIEWS_BUILD)/reports/clock_$$corner.rpt; exit 1; }; \
 	done
-	python3 flow/views_power.py $(VIEWS_SIGNOFF)/report.json $(VIEWS_FROM)/6_final.odb $(VIEWS_BUILD)/reports/power_ir.rpt
 
 # MANIFEST
 	python3 flow/views_manifest.py write $(VIEWS_BUILD) $(VIEWS_BUILD)/rambutan_scl.sha256
 	python3 flow/views_manifest.py check $(VIEWS_BUILD) $(VIEWS_BUILD)/rambutan_scl.sha256 views/rambutan_scl.sha256
+
+# The power and IR report, from sign-off's own figures, once sign-off has run. It is no view that the top reads,
+# so it stays out of the manifest.
+views_power:
+	[ -s $(VIEWS_SIGNOFF)/report.json ] || { echo "VIEWS FAIL: $(VIEWS_SIGNOFF)/report.json is missing or empty"; exit 1; }
+	mkdir -p $(VIEWS_BUILD)/reports
+	python3 flow/views_power.py $(VIEWS_SIGNOFF)/report.json $(VIEWS_FROM)/6_final.odb $(VIEWS_BUILD)/reports/power_ir.rpt
 
 # The signed-off text views and the manifest, for the commit that hands the block off.
 views_commit:

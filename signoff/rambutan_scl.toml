@@ -77,6 +77,33 @@ scheme = "qualified"
 from = ["u_cdc_handshake.word_sc_enable", "u_cdc_handshake.word_loop_enable", "u_cdc_handshake.word_command", "u_cdc_handshake.status_word"]
 reason = "configuration word held while the request is up and taken by capture, which follows the request synchronizer; status word held while the acknowledge is up and taken at word_finish, which follows the acknowledge synchronizer"
 
+# HAND-OFF VIEWS
+# Committed from the signed-off database by make views_commit; make views builds them again before sign-off. The
+# manifest holds the checksums of the GDS, DEF and SPEF, which stay in the build folder.
+[[rebuilt]]
+committed = "views/rambutan_scl.lef"
+built = "build/views/rambutan_scl.lef"
+
+[[rebuilt]]
+committed = "views/rambutan_scl*.v"
+built = "build/views/rambutan_scl*.v"
+
+[[rebuilt]]
+committed = "views/rambutan_scl_*.lib"
+built = "build/views/rambutan_scl_*.lib"
+
+[[rebuilt]]
+committed = "views/rambutan_scl_*.sdc"
+built = "build/views/rambutan_scl_*.sdc"
+
+[[rebuilt]]
+committed = "views/rambutan_scl_scan.txt"
+built = "build/views/rambutan_scl_scan.txt"
+
+[[rebuilt]]
+committed = "views/rambutan_scl.sha256"
+built = "build/views/rambutan_scl.sha256"
+
 # FAULTS OF THE PROJECT'S OWN CHECKS
 [[fault]]
 name = "model_wrong_corner"
@@ -109,3 +136,24 @@ command = "tests/scan/run_scan_shift.sh build/flow/6_final.v build/flow/reports/
 says = "SCAN SHIFT FAIL"
 needs = ["build/flow/6_final.odb", "build/flow/6_final.v", "build/flow/reports/scan_chains.txt"]
 release = true
+
+[[fault]]
+name = "lef_pin_moved"
+build = "tclsh tests/cases/lef_pin_fault.tcl build/views/rambutan_scl.lef build/views/rambutan_scl.lef"
+command = "tclsh flow/check_lef_pins.tcl build/views/rambutan_scl.lef"
+says = "LEF PINS FAIL"
+needs = ["build/views/rambutan_scl.lef"]
+
+[[fault]]
+name = "utilization_over_bound"
+build = "FAULT_INPUT_DB=build/flow/6_final.odb FAULT_OUTPUT_DB=build/flow/6_final.odb openroad -no_init -no_splash -exit tests/cases/utilization_fault.tcl"
+command = "make check_utilization THREADS=4"
+says = "UTILIZATION FAIL"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "floorplan_damaged"
+build = "FAULT_INPUT_DB=build/flow/3_4_repair_timing.odb FAULT_OUTPUT_DB=build/flow/3_4_repair_timing.odb openroad -no_init -no_splash -exit tests/cases/floorplan_fault_db.tcl"
+command = "make check_floorplan CHECK_DB=build/flow/3_4_repair_timing.odb THREADS=4"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["build/flow/3_4_repair_timing.odb"]

@@ -5,7 +5,7 @@
 RECORD_DB ?= $(BACKEND_BUILD)/6_final.odb
 RECORD_SPEF ?= $(BACKEND_BUILD)/6_final.spef
 RECORD_DIR ?= $(BACKEND_BUILD)/reports/record
-RECORD_SESSIONS = SS:func:setup,exceptions FF:func:hold,hold_buffers FF:shift:hold,exceptions
+RECORD_SESSIONS = SS:func:setup,ports,exceptions FF:func:hold,ports,hold_buffers FF:shift:hold,exceptions
 # Hold cells are counted by the stage that added them, from the hold cells of each stage's database.
 RECORD_STAGES ?= 4_1_cts 4_2_shift_hold 5_1_global_route 5_3_eco 5_3_eco_shift
 
@@ -27,7 +27,7 @@ record: $(MACRO_LIBS)
 	        RECORD_SPEF=$$(echo '$(RECORD_SPEF)' | sed "s/%/$$corner/") RECORD_DIR=$(RECORD_DIR) \
 	        $(OPENROAD) flow/timing_record.tcl > $(RECORD_DIR)/$${mode}_$$corner.log 2>&1 || \
 	        { echo "FAIL $$mode at $$corner (see $(RECORD_DIR)/$${mode}_$$corner.log)"; status=1; }; \
-	    grep -E "^(Worst|Exceptions|Hold cells|\[ERROR)" $(RECORD_DIR)/$${mode}_$$corner.log || true; \
+	    grep -E "^(Worst|Port groups|Exceptions|Hold cells|\[ERROR)" $(RECORD_DIR)/$${mode}_$$corner.log || true; \
 	done; \
 	for corner in SS TT FF; do \
 	    CLOCK_REPORT_DB=$(RECORD_DB) CLOCK_REPORT_CORNER=$$corner \

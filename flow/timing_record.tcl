@@ -17,8 +17,8 @@ foreach file [list $database $spef $::env(SDC_FILE)] {
     }
 }
 foreach report $reports {
-    if {$report ni {setup hold exceptions hold_buffers}} {
-        utl::error FLW 62 "Unknown report $report: setup, hold, exceptions or hold_buffers."
+    if {$report ni {setup hold ports exceptions hold_buffers}} {
+        utl::error FLW 62 "Unknown report $report: setup, hold, ports, exceptions or hold_buffers."
     }
 }
 file mkdir $report_dir
@@ -278,6 +278,61 @@ if {"setup" in $reports} {
 if {"hold" in $reports} {
     set worst [path_report min $report_dir/paths_hold_${mode}_$corner.rpt]
     puts "Worst hold, $mode at $corner: [format %.1f [lindex $worst end]] ps at [lindex $worst 1]"
+}
+
+# PORT GROUPS
+# The worst slack of the paths from each group's inputs and to its outputs, setup at this corner in a session
+# that records setup and hold in one that records hold. A group without a timed path fails the report.
+proc port_group_slack {delay patterns} {
+    set worst ""
+    foreach direction {input output} option {-from -to} {
+        set ports [get_ports -quiet -filter "direction == $direction" $patterns]
+        if {[llength $ports] == 0} {
+            continue
+        }
+        foreach path_end [find_timing_paths $option $ports -path_delay $delay -group_path_count 1] {
+            set slack [ps [$path_end slack]]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+if {"ports" in $reports} {
+    set groups {
+        fetch_in {fetch_in_*}
+        fetch_out {fetch_out_*}
+        retire {retire0_* retire1_*}
+        retire_ready {retire_ready}
+        update {update_valid update_record*}
+        apb {apb_*}
+        scan_in {scan_in*}
+        scan_out {scan_out*}
+    }
+    set sides {}
+    if {"setup" in $reports} { lappend sides max setup }
+    if {"hold" in $reports} { lappend sides min hold }
+    if {[llength $sides] == 0} {
+        utl::error FLW 83 "The port report needs setup or hold in the same session."
+    }
+    set channel [open $report_dir/ports_${mode}_$corner.rpt w]
+    puts $channel "Worst slack (ps) of the paths from and to each port group, $mode mode, $corner"
+    puts $channel [join [concat [list [format %-14s group]] [lmap check [dict values $sides] { format %10s $check }]]]
+    dict for {name patterns} $groups {
+        set row {}
+        foreach {delay check} $sides {
+            set slack [port_group_slack $delay $patterns]
+            if {$slack eq ""} {
+                close $channel
+                utl::error FLW 84 "No timed $check path from or to the $name ports ($patterns)."
+            }
+            lappend row [format %.1f $slack]
+        }
+        puts $channel [join [concat [list [format %-14s $name]] [lmap value $row { format %10s $value }]]]
+    }
+    close $channel
+    puts "Port groups: $report_dir/ports_${mode}_$corner.rpt"
 }
 
 # EXCEPTIONS

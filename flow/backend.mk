@@ -33,6 +33,12 @@ export ECO_HOLD_MARGIN = 10
 # extraction, move to a leaf net of their clock domain within PORT_CLOCK_RADIUS um (sign-off's bound is 55.55).
 export PORT_CLOCK_TOLERANCE = 35
 export PORT_CLOCK_RADIUS = 20
+# The slew ECO splits the loads of each net with a pin within SLEW_ECO_MARGIN percent of the kit's 320 ps limit
+# on the shift ECO's extraction, SLEW_ECO_FANOUT loads a buffer at most.
+export SLEW_LIMIT_PS = 320
+export SLEW_ECO_MARGIN = 10
+export SLEW_ECO_FANOUT = 16
+export SLEW_ECO_BUFFER = BUFx6f_ASAP7_75t_R
 export VT_SWAP_ROUNDS = 3
 export VT_SWAP_HOLD_FLOOR = 5
 export HOLD_BUFFER_PERCENT = 20
@@ -118,6 +124,12 @@ $(BACKEND_BUILD)/5_3_eco_shift.odb:
 	ECO_FROM=5_3_eco ECO_STAGE=5_3_eco_shift ECO_SPEF=5_2_detail_route ECO_ROUTE=1 FLOW_MODE=shift \
 	    $(OPENROAD) flow/eco.tcl |& tee $(BACKEND_LOGS)/5_3_eco_shift.log
 	$(call end,5_3_eco_shift)
+
+# Nets that the shift ECO's whole route left near the slew limit are split among new buffers, and only the nets
+# that those touch are routed again (flow/slew_eco.tcl).
+$(BACKEND_BUILD)/5_3_slew.odb:
+	$(call begin,5_3_slew) $(OPENROAD) flow/slew_eco.tcl |& tee $(BACKEND_LOGS)/5_3_slew.log
+	$(call end,5_3_slew)
 
 # The last setup and slew misses are mended by threshold voltage alone, with no wire changed.
 $(BACKEND_BUILD)/5_3_vt_swap.odb:

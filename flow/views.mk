@@ -8,7 +8,9 @@ VIEWS_SIGNOFF := build/signoff/rambutan_scl
 VIEW_INPUTS := $(foreach file,odb def gds spef v,$(VIEWS_FROM)/6_final.$(file)) $(BUILD)/reports/scan_chains.txt \
     $(MACRO_LIBS)
 VIEW_ENV := VIEWS_DIR=$(VIEWS_BUILD) VIEWS_DB=$(VIEWS_FROM)/6_final.odb VIEWS_SPEF=$(VIEWS_FROM)/6_final.spef
-TEXT_VIEWS := rambutan_scl.lef rambutan_scl.v rambutan_scl_physical.v $(foreach corner,ss tt ff,rambutan_scl_$(corner).lib) \
+# The netlists stay in the build folder with the GDS, DEF and SPEF, since the repository holds no netlist; the
+# committed manifest holds their checksums.
+TEXT_VIEWS := rambutan_scl.lef $(foreach corner,ss tt ff,rambutan_scl_$(corner).lib) \
     rambutan_scl_func.sdc rambutan_scl_shift.sdc rambutan_scl_scan.txt rambutan_scl.sha256
 
 .PHONY: views views_power views_commit model_test

@@ -79,14 +79,10 @@ reason = "configuration word held while the request is up and taken by capture, 
 
 # HAND-OFF VIEWS
 # Committed from the signed-off database by make views_commit; make views builds them again before sign-off. The
-# manifest holds the checksums of the GDS, DEF and SPEF, which stay in the build folder.
+# manifest holds the checksums of the netlists, GDS, DEF and SPEF, which stay in the build folder.
 [[rebuilt]]
 committed = "views/rambutan_scl.lef"
 built = "build/views/rambutan_scl.lef"
-
-[[rebuilt]]
-committed = "views/rambutan_scl*.v"
-built = "build/views/rambutan_scl*.v"
 
 [[rebuilt]]
 committed = "views/rambutan_scl_*.lib"

@@ -548,8 +548,14 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final database into ``build/views``
-and checks them. The text views are committed under ``views/`` once the
-database is signed off, and sign-off compares them with the ones built again.
+and checks them; ``make signoff`` runs it before the sign-off command. The
+abstract, the timing models, the SDC by mode, the scan description and the
+manifest are committed under ``views/``, and sign-off compares each with the
+one just built (``[[rebuilt]]`` in ``signoff/rambutan_scl.toml``). The
+netlists, GDS, DEF and SPEF stay in the build folder, since the repository
+holds none; their checksums are in the committed manifest, so sign-off
+compares them too. Each text view opens with a comment that names its
+generator.
 
 .. list-table::
    :header-rows: 1
@@ -588,8 +594,9 @@ database is signed off, and sign-off compares them with the ones built again.
        latch, and the settings for shift
    * - reports
      - ``reports/``
-     - Vt mix by cell count, clock arrivals at SS, TT and FF, power and IR
-       drop of the sign-off run on the same database
+     - Vt mix by cell count, clock arrivals at SS, TT and FF; power and IR
+       drop of the sign-off run on the same database, written after it by
+       ``make views_power``
    * - manifest
      - ``rambutan_scl.sha256``
      - checksums of every view, the SPEF's without its date line

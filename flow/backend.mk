@@ -39,7 +39,6 @@ export SLEW_LIMIT_PS = 320
 export SLEW_ECO_MARGIN = 10
 export SLEW_ECO_FANOUT = 16
 export SLEW_ECO_BUFFER = BUFx6f_ASAP7_75t_R
-export SLEW_ECO_CLEAR_UM = 2
 export VT_SWAP_ROUNDS = 3
 export VT_SWAP_HOLD_FLOOR = 5
 export HOLD_BUFFER_PERCENT = 20
@@ -126,8 +125,8 @@ $(BACKEND_BUILD)/5_3_eco_shift.odb:
 	    $(OPENROAD) flow/eco.tcl |& tee $(BACKEND_LOGS)/5_3_eco_shift.log
 	$(call end,5_3_eco_shift)
 
-# Nets that the shift ECO's whole route left near the slew limit are split among new buffers, and only the nets
-# that those touch are routed again (flow/slew_eco.tcl).
+# Nets that the shift ECO's whole route left near the slew limit are split among new buffers, and the block is
+# routed again (flow/slew_eco.tcl).
 $(BACKEND_BUILD)/5_3_slew.odb:
 	$(call begin,5_3_slew) $(OPENROAD) flow/slew_eco.tcl |& tee $(BACKEND_LOGS)/5_3_slew.log
 	$(call end,5_3_slew)

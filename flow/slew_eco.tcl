@@ -5,8 +5,7 @@ source flow/stage_report.tcl
 # 383 ps of slew at FF on its far loads (limit 320 ps), where the repair before the route had seen none; the
 # threshold swap cannot mend a wire. Here each net with a load pin within SLEW_ECO_MARGIN percent of the limit
 # on the extraction has its loads split by position among new buffers of at most SLEW_ECO_FANOUT loads each.
-# Only the new buffers and the cells that make room for them move, and only the nets that they touch are routed
-# again, so every other wire stays as the shift ECO left it.
+# Only the new buffers and the cells that make room for them move, and the touched nets get new guides.
 set database $build/5_3_eco_shift.odb
 set ::clock_tree_built 1
 source flow/open.tcl
@@ -151,7 +150,7 @@ check_placement -verbose
 
 # TOUCHED NETS
 # A net is touched when it is new, when its pins changed, or when one of its cells moved. Their wires are taken
-# off, and the router routes them along their new guides.
+# off before the global route takes their new pins.
 set touched {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -184,70 +183,18 @@ dict for {name net} $touched {
 }
 set congestion_report $build/reports/5_3_slew_congestion.rpt
 route_or_stop -end_incremental
+
 # ROUTE
-# With the other wires kept, the router can find a pin without an access point (DRT-1231): in the first try of
-# run signoff-320d, a bias table flop's SE pin beside the split net. Each such stop takes the wires off every
-# net of the cells within SLEW_ECO_CLEAR_UM of that pin's cell, one step wider each time, and routes again along
-# the same guides.
+# Routed again with the other wires kept, the router stopped on pins without an access point (DRT-1231) away
+# from the split nets, and after two such stops, with the wires around each taken off, it ended with 1,904
+# violations (run signoff-320e, first trial). So every signal wire is taken off and the block is routed again
+# along its guides, as in the shift ECO.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 source flow/routed_views.tcl
-proc clear_around {inst radius} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set box [$inst getBBox]
-    set reach [expr {int($radius * $dbu)}]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    set cleared 0
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-            continue
-        }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-    }
-    return $cleared
-}
-set stuck {}
-for {set try 1} {1} {incr try} {
-    utl::redirectStringBegin
-    set failed [catch {
-        detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-            -output_drc $build/reports/5_3_slew_drc.rpt -output_maze $build/reports/5_3_slew_maze.log \
-            -drc_report_iter_step 5 -verbose 1
-    } message]
-    set log [utl::redirectStringEnd]
-    puts -nonewline $log
-    if {!$failed} {
-        break
-    }
-    if {$try >= 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-        utl::error FLW 96 "Slew ECO route stopped on try $try: $message"
-    }
-    set cut [string last / $pin]
-    set name [string range $pin 0 [expr {$cut - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-        utl::error FLW 97 "Slew ECO route: no instance for $pin."
-    }
-    dict incr stuck $name
-    set radius [expr {$::env(SLEW_ECO_CLEAR_UM) * [dict get $stuck $name]}]
-    set cleared [clear_around $inst $radius]
-    utl::warn FLW 98 "Slew ECO route try $try stopped at $pin without an access point: wires of $cleared net pins\
- within $radius um taken off."
-}
-utl::info FLW 99 "5_3_slew: [drt::detailed_route_num_drvs] router violations after $try tries."
-set antenna_nets [check_antennas -report_file $build/reports/5_3_slew_antennas.rpt]
-utl::info FLW 100 "5_3_slew: $antenna_nets nets with antenna violations."
+route_in_detail 5_3_slew
 global_connect
 write_routed_views 5_3_slew

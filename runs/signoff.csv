@@ -5,16 +5,16 @@ rambutan_scl,bench_fetch_latency_cycles,2
 rambutan_scl,bench_retire_to_update_cycles,7
 rambutan_scl,bench_workload_end_ns,11585
 rambutan_scl,bench_workload_start_ns,475
-rambutan_scl,cell_area_um2,7569.86
+rambutan_scl,cell_area_um2,7576.51
 rambutan_scl,core_area_um2,14115.4
 rambutan_scl,die_area_um2,15189
 rambutan_scl,excepted_endpoints,14331
 rambutan_scl,exceptions,11
-rambutan_scl,hold_slack_ns,0.007959
+rambutan_scl,hold_slack_ns,0.008435
 rambutan_scl,max_delays_ns,1.111
 rambutan_scl,period_ns,1.111
-rambutan_scl,power_mw,59.7186
-rambutan_scl,setup_slack_ns,0.007882
+rambutan_scl,power_mw,59.529
+rambutan_scl,setup_slack_ns,0.017429
 rambutan_scl,synth_cells,39758
-rambutan_scl,timed_endpoints,43060
-rambutan_scl,wire_length_um,470937
+rambutan_scl,timed_endpoints,43062
+rambutan_scl,wire_length_um,471786

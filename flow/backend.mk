@@ -191,7 +191,7 @@ signoff: gds
 	signoff run signoff/rambutan_scl.toml $(SIGNOFF_ARGS) > build/signoff/signoff.log 2>&1 || true; \
 	verdict=$$(tail -1 build/signoff/signoff.log); \
 	echo "$$verdict (see build/signoff/signoff.log)" >> build/signoff/verdicts.txt; \
-	[ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	[[ "$$verdict" == "SIGNOFF PASS "* ]] || status=1; \
 	check scan_shift tests/scan/run_scan_shift.sh $(BACKEND_BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt \
 	    build/signoff/scan_shift; \
 	check scan_shift_reset_fault tests/scan/run_scan_shift.sh --reset-fault tests/cases/scan_reset_pulse.txt \

@@ -7,11 +7,12 @@ core. Each instance is a flat ASAP7 block of 154.548 x 98.280 um with a
 behaviour at the ports is given in the Rambutan-SCL interface. These notes
 cover what the core's top must provide and what it can expect.
 
-The block reached SIGNOFF PASS in run signoff-320c (RTL 2ef398c), recorded
-in "Sign-off run at BIAS_DEPTH 320". The clock figures below come from that
-run. Figures that name run close-320 (recorded in "Closure pass at
-BIAS_DEPTH 320") were taken on the earlier database, with another clock
-tree, and have not been measured again.
+The block reached SIGNOFF PASS in run signoff-320e (RTL 2ef398c), recorded
+in "Repeatable build and views at BIAS_DEPTH 320", and the committed views
+in ``views/`` come from that database. The figures below come from that run
+unless they name another. Figures that name run close-320 (recorded in
+"Closure pass at BIAS_DEPTH 320") were taken on an earlier database, with
+another clock tree, and have not been measured again.
 
 Outline and pins
 ----------------
@@ -92,7 +93,7 @@ The die is 154.548 x 98.280 um with a 2.16 um margin around a core of
 
 The layers and sides come from ``flow/config.mk`` (``PIN_LAYERS_*``,
 ``PIN_DEPTH``) and the PINS section of ``flow/floorplan.tcl``. The table
-was taken from the routed DEF of run close-320 with ``flow/pin_map.tcl``
+was taken from the routed DEF of run signoff-320e with ``flow/pin_map.tcl``
 (``PIN_MAP_DEF=... make tcl TCL=flow/pin_map.tcl``), and agrees with those
 settings.
 
@@ -120,42 +121,42 @@ earlier than that arrival.
      - ``clk_core``
      - 450 ps input
      - 4,000 ps
-     - 118.4 / 20.9
+     - 126.5 / 11.6
    * - ``fetch_out_*``
      - ``clk_core``
      - 500 ps output
      - 4,000 ps
-     - 143.9 / 38.9
+     - 93.7 / 50.8
    * - ``retire0_*``, ``retire1_*``
      - ``clk_core``
      - 560 ps input
      - 4,000 ps
-     - 39.1 / 21.0
+     - 71.8 / 10.3
    * - ``retire_ready``
      - ``clk_core``
      - 500 ps output
      - 4,000 ps
-     - 191.0 / 107.6
+     - 154.0 / 112.2
    * - ``update_valid``, ``update_record``
      - ``clk_core``
      - 600 ps output
      - 4,000 ps
-     - 73.3 / 86.7
+     - 54.5 / 50.9
    * - ``apb_*``
      - ``pclk``
      - 2,000 ps (40% of 5 ns)
      - 4,000 ps (40% of 10 ns)
-     - 300.4 / 48.5
+     - 308.7 / 17.9
    * - ``scan_in``
      - ``clk_core``
      - 444 ps (40% of 1,111 ps)
      - 4,000 ps
-     - 170.5 / 28.4
+     - 187.8 / 10.6
    * - ``scan_out``
      - ``clk_core``
      - 444 ps
      - 4,000 ps
-     - 295.6 / 60.7
+     - 286.7 / 84.8
    * - ``scan_en``, ``test_mode``
      - ``clk_core``
      - 444 ps, held at 0
@@ -167,12 +168,13 @@ earlier than that arrival.
      - asynchronous
      -
 
-The slacks are sign-off's worst endpoint on each group in run close-320.
-The APB figure is a flow-through from ``apb_paddr`` to ``apb_pslverr``,
-because the response is decoded from the inputs in the access cycle, so 40%
-outside on each side leaves the block 20% of the ``pclk`` period. In
-``shift`` that path keeps 1,300 ps at SS, every other data group keeps more
-than 5.4 ns, and the hold slacks are those of ``func``.
+The slacks are the worst over each group's paths in run signoff-320e, from
+the timing record (``make record``, ``ports_func_SS.rpt`` and
+``ports_func_FF.rpt``) on sign-off's own extraction. The APB group holds a
+flow-through from ``apb_paddr`` to ``apb_pslverr``, because the response is
+decoded from the inputs in the access cycle, so 40% outside on each side
+leaves the block 20% of the ``pclk`` period. In ``shift`` that path keeps
+1,309 ps at SS (sign-off), and the hold slacks are those of ``func``.
 
 Clock
 -----
@@ -191,46 +193,46 @@ show how the port registers spread around it.
 .. list-table::
    :header-rows: 1
 
-   * - ``clk_core`` arrival (ps), run signoff-320c
+   * - ``clk_core`` arrival (ps), run signoff-320e
      - SS
      - TT
      - FF
    * - mean over the registers (sign-off, midway between early and late)
-     - 312.5
-     - 229.9
-     - 184.1
+     - 313.4
+     - 230.9
+     - 185.2
    * - ``pclk``, mean over the registers (sign-off)
      - 147.4
-     - 105.7
-     - 82.8
+     - 105.8
+     - 83.0
    * - input port registers, min / mean / max
-     - 319.3 / 337.1 / 359.6
-     - 235.6 / 247.9 / 275.8
-     - 189.8 / 198.6 / 228.4
+     - 315.6 / 340.2 / 371.4
+     - 229.4 / 250.7 / 286.4
+     - 181.9 / 201.3 / 238.3
    * - output port registers, min / mean / max
-     - 322.2 / 331.1 / 360.3
-     - 234.9 / 243.3 / 276.5
-     - 186.7 / 194.6 / 229.1
+     - 317.0 / 327.2 / 371.8
+     - 230.4 / 239.1 / 286.8
+     - 182.9 / 190.6 / 238.7
    * - scan port registers, min / mean / max
-     - 318.9 / 334.7 / 353.9
-     - 238.0 / 246.4 / 259.1
-     - 190.5 / 197.3 / 206.4
+     - 327.7 / 341.5 / 360.5
+     - 239.3 / 251.7 / 265.2
+     - 190.7 / 201.8 / 214.2
    * - SRAM clock pins, mean
-     - 297.0
-     - 219.3
-     - 176.6
+     - 295.4
+     - 218.0
+     - 175.6
    * - SRAM lead on the mean of all registers
-     - 41.2
-     - 28.8
-     - 21.5
+     - 43.7
+     - 31.1
+     - 23.7
    * - all ``clk_core`` registers, mean and spread
-     - 338.2, 102.4
-     - 248.1, 88.0
-     - 198.2, 83.3
+     - 339.1, 117.9
+     - 249.1, 99.0
+     - 199.3, 91.0
    * - port register skew (sign-off, limit 55.55)
-     - 25.1
-     - 29.3
-     - 30.7
+     - 34.9
+     - 37.9
+     - 38.6
 
 Only the first two rows are sign-off's. The rest come from the project's
 clock report on the final database with its extracted parasitics, which
@@ -286,11 +288,12 @@ Test
   ``scan_out`` leaves 4,000 ps outside.
 - Only the shift itself is constrained and simulated. Capture, with
   ``test_mode`` high and ``scan_en`` low, has no SDC mode and is not timed.
-- Through the bypass, the reset paths use all but 50.5 ps of their 1,111 ps
-  bound at SS, the least setup slack of ``shift`` in close-320.
+- Through the bypass, the reset paths use all but 43.9 ps of their 1,111 ps
+  bound at SS, the least setup slack of ``shift`` in signoff-320e.
 
 The chains are stitched in the flow, so the RTL drives ``scan_out`` low and
-only the netlist carries them. In run close-320:
+only the netlist carries them. In run signoff-320e (its scan description,
+``views/rambutan_scl_scan.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -320,14 +323,15 @@ reset once in mid-shift.
 .. list-table::
    :header-rows: 1
 
-   * - run on the close-320 netlist
+   * - run on the signoff-320e netlist
      - result
    * - normal shift
      - 8 of 8 chains return their pattern, no reset seen, PASS
    * - ``--reset-fault tests/cases/scan_reset_pulse.txt``
      - 8 of 8 chains still pass, 10 of 14 reset probes seen active, FAIL
        as it must
-   * - ``--fault`` (one chain broken in a copy of the database)
+   * - ``--fault`` (one chain broken in a copy of the database), run on the
+       close-320 netlist
      - chain 3 alone fails, as it must
 
 APB registers
@@ -409,9 +413,9 @@ outputs hold the last line while the valid is low.
   band, between two registers of the block, so that wire is timed inside.
 - At the boundary the top has 450 ps from its clock to the west pins and
   500 ps from the east pins to its register, both against the mean arrival.
-  In close-320 the block kept 118.4 ps of setup slack behind the west pins
-  and 143.9 ps in front of the east pins at SS, and 20.9 ps and 38.9 ps of
-  hold at FF.
+  In signoff-320e the block kept 126.5 ps of setup slack behind the west
+  pins and 93.7 ps in front of the east pins at SS, and 11.6 ps and 50.8 ps
+  of hold at FF (timing record on sign-off's extraction).
 - The top's path from the instruction cache and the path on to decode each
   end or start at a register of the top, so the block adds no logic to them.
 
@@ -421,18 +425,18 @@ Power
 .. list-table::
    :header-rows: 1
 
-   * - figure, run close-320 (sign-off, typical corner, bench workload at 900 MHz)
+   * - figure, run signoff-320e (sign-off, typical corner, bench workload at 900 MHz)
      - value
    * - total power of one instance
-     - 59.8 mW
+     - 59.5 mW
    * - of which macros (4 mW each, no power model)
      - 40.1 mW
    * - clock, sequential, combinational
-     - 6.4, 4.7, 8.5 mW
+     - 6.5, 4.7, 8.2 mW
    * - leakage
-     - 0.05 mW
+     - 0.04 mW
    * - 96 instances
-     - about 5.74 W
+     - about 5.71 W
    * - static IR drop, ``VDD``
      - 8.83 mV (1.26%), worst at loop way 2, south-east
    * - static IR drop, ``VSS``
@@ -542,7 +546,7 @@ its outputs. The others lie inside the block.
 In ``shift`` the two clocks come in phase from the tester, and the paths
 between them are timed as synchronous. The SRAM views are typical only, so
 their cells are derated by 10% in place of 5%. Sign-off counted 11
-exceptions in close-320.
+exceptions in signoff-320e.
 
 Hand-off views
 --------------
@@ -626,16 +630,18 @@ register-file macros (``tb/models/``) are needed with the RTL.
 Known limits
 ------------
 
-``signoff/pending`` is empty. For the top, run signoff-320c leaves:
+``signoff/pending`` is empty. For the top, run signoff-320e leaves:
 
-- Setup at SS of 7.9 ps inside the block.
-- Hold at FF of +8.0 ps in both modes, against the 5 ps that flat timing at
+- Setup at SS of 17.4 ps inside the block.
+- Hold at FF of +8.4 ps in both modes, against the 5 ps that flat timing at
   the top needs.
-- Slew at FF of 300.2 ps at worst against 320 ps.
-- Port register skew of 25.1, 29.3 and 30.7 ps at SS, TT and FF against
-  55.55 ps, and clock slew of 27.4 ps at TT against 60 ps.
+- Slew at FF of 275.3 ps at worst against 320 ps.
+- Port register skew of 34.9, 37.9 and 38.6 ps at SS, TT and FF against
+  55.55 ps, and clock slew of 30.6 ps at TT against 60 ps.
 - The SRAM Liberty is typical only, so every figure that rests on SRAM
   timing is an estimate, and the 4 mW a macro is an assumption.
 - Capture in test mode is not timed, and the drop of the top's grid is not
   analysed.
-- The hand-off views are built by ``make views`` but not yet committed.
+- Release 1.0 is not made: the views are those of signoff-320e, which
+  continued a build from the slew ECO on, and no clean build at one commit
+  with ``signoff run --release`` has been made yet.

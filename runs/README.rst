@@ -121,3 +121,26 @@ that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0
      - 0 router markers; no deck marker beyond the stock classes
      - 9,733
+   * - `signoff-320d <signoff_320e.rst>`_
+     - a078f6f from the signoff-320c placement inputs (new mirroring from
+       detail placement on), views at 815c2bb (RTL 2ef398c), 14 threads;
+       a twin build side by side
+     - GDS, views, ``make signoff`` recorded; SIGNOFF FAIL (electrical: 37
+       pins over the slew limit at FF); the twin byte-identical
+     - +15.3 (sign-off)
+     - 0
+     - +9.3 (FF) (sign-off)
+     - 0
+     - 0 router markers
+     - 9,739
+   * - `signoff-320e <signoff_320e.rst>`_
+     - signoff-320d's build from the slew ECO on at 217296a, signed off at
+       6a8644e (RTL 2ef398c), 14 threads
+     - GDS, views committed (d99807a), ``make signoff`` recorded; SIGNOFF
+       PASS, every own check passing
+     - +17.4 (sign-off)
+     - 0
+     - +8.4 (FF) (sign-off)
+     - 0
+     - 0 router markers; no deck marker beyond the stock classes
+     - 9,740

@@ -5,8 +5,10 @@ RTL at 2ef398c (frozen), BIAS_DEPTH 320, 14 threads. Run signoff-320c is
 the closing run: one ``make signoff SIGNOFF_ARGS=--record THREADS=14`` from
 an empty build folder in a clean clone at 954da6e. It ended **SIGNOFF PASS**
 (28 checks passed, 6 not applicable) with every own check passing, in 100
-minutes (75 to GDS, 9 of sign-off, 16 of own checks). Its figures are the
-block's below. Two builds came before it:
+minutes (75 to GDS, 9 of sign-off, 16 of own checks). The target itself
+exited 1, since it compared the verdict line with the exact text
+``SIGNOFF PASS`` (mended at 40c5767; see "Repeatable build and views at
+BIAS_DEPTH 320"). Its figures are the block's below. Two builds came before it:
 
 - signoff-320, at 7e45c23: every check of the sign-off command passed. Its
   verdict was SIGNOFF FAIL only on the rows of run close-320 left in

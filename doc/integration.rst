@@ -8,11 +8,14 @@ behaviour at the ports is given in the Rambutan-SCL interface. These notes
 cover what the core's top must provide and what it can expect.
 
 The block reached SIGNOFF PASS in run signoff-320e (RTL 2ef398c), recorded
-in "Repeatable build and views at BIAS_DEPTH 320", and the committed views
-in ``views/`` come from that database. The figures below come from that run
-unless they name another. Figures that name run close-320 (recorded in
-"Closure pass at BIAS_DEPTH 320") were taken on an earlier database, with
-another clock tree, and have not been measured again.
+in "Repeatable build and views at BIAS_DEPTH 320", and its committed views
+in ``views/`` were rebuilt byte for byte by run release-1.0 (tag ``v1.0``,
+commit 9dfb281), whose ``make signoff`` and ``signoff run --release`` passed
+from a clean clone and an empty build folder (record "Release 1.0"). Every
+sign-off figure of the two runs was the same, so the figures below, which
+name signoff-320e, hold for release 1.0 too. Figures that name run close-320
+(recorded in "Closure pass at BIAS_DEPTH 320") were taken on an earlier
+database, with another clock tree, and have not been measured again.
 
 Outline and pins
 ----------------
@@ -608,14 +611,15 @@ generator.
 The models are written by OpenSTA's ``write_timing_model``, which has two
 limits that the top must allow for:
 
-- The models carry no OCV derate. On the close-320 database, flat timing with
-  the 5% derates put input setup 10 to 37 ps and input hold 8 to 29 ps above
-  the models, and clock-to-output 13 to 36 ps above them (FF to SS). The top
-  must add these margins, or judge the block's ports by flat timing.
-- Each output has one clock-to-output arc, the late one. The earliest output
-  change can come up to 356 ps sooner without derates (``apb_prdata[31]`` at
-  SS), so hold at the top's registers behind the block's outputs must be
-  judged by flat timing.
+- The models carry no OCV derate. In the model test of run release-1.0,
+  flat timing with the 5% derates put input setup 5.5 to 35.0 ps and input
+  hold 5.1 to 27.8 ps above the models, and clock-to-output 12.7 to 37.6 ps
+  above them (FF to SS). The top must add these margins, or judge the
+  block's ports by flat timing.
+- Each output has one clock-to-output arc, the late one. In the same test
+  the earliest output change came up to 326 ps sooner without derates
+  (``apb_prdata[31]`` at SS), so hold at the top's registers behind the
+  block's outputs must be judged by flat timing.
 
 ``make model_test`` compares the SS and FF models with flat timing of the
 final netlist and its SPEF, without derates, at 10 fF loads, for a few ports
@@ -630,7 +634,8 @@ register-file macros (``tb/models/``) are needed with the RTL.
 Known limits
 ------------
 
-``signoff/pending`` is empty. For the top, run signoff-320e leaves:
+``signoff/pending`` is empty. For the top, release 1.0 (runs signoff-320e and
+release-1.0) leaves:
 
 - Setup at SS of 17.4 ps inside the block.
 - Hold at FF of +8.4 ps in both modes, against the 5 ps that flat timing at
@@ -642,6 +647,6 @@ Known limits
   timing is an estimate, and the 4 mW a macro is an assumption.
 - Capture in test mode is not timed, and the drop of the top's grid is not
   analysed.
-- Release 1.0 is not made: the views are those of signoff-320e, which
-  continued a build from the slew ECO on, and no clean build at one commit
-  with ``signoff run --release`` has been made yet.
+- The two control mutants that survive sign-off's draw (a sweep offset bit
+  of a bias table inverted) are reasoned equivalent in the bench record;
+  no tool proved them so.

@@ -144,3 +144,15 @@ that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0
      - 0 router markers; no deck marker beyond the stock classes
      - 9,740
+   * - `release-1.0 <release_1_0.rst>`_
+     - 9dfb281, tag ``v1.0`` (RTL 2ef398c), BIAS_DEPTH 320, 14 threads,
+       clean clone and empty build folder
+     - GDS, views, ``make signoff`` (exit 0) and ``signoff run --release``;
+       SIGNOFF PASS in both, 7 of 7 faults caught, every own check passing,
+       every committed view equal to the rebuilt one
+     - +17.4 (sign-off)
+     - 0
+     - +8.4 (FF) (sign-off)
+     - 0
+     - 0 router markers; no deck marker beyond the stock classes
+     - 9,740

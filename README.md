@@ -12,47 +12,51 @@ exactly two cycles. It is one flat ASAP7 block, `rambutan_scl`, for 900 MHz
 
 ![Routed block, BIAS_DEPTH 320](runs/signoff_320e_routed.png)
 
-The picture is the routed and filled block of run signoff-320e (macros in
+The picture is the routed and filled block of run signoff-320e, whose GDS
+release-1.0 rebuilt with the same checksum (macros in
 the west and east columns, the fetch feedthrough band along the north edge).
 
-**Status: signed off, SIGNOFF PASS (run signoff-320e); release 1.0 not yet
-run.** The RTL is frozen at 2ef398c (see RTL freeze). `make signoff` builds
-the block through every stage to GDS, builds the hand-off views, and runs the
-sign-off command and the project's own checks on the result. Run
-signoff-320e is the build of signoff-320d (placement to the shift ECO, at
-a078f6f) continued from the slew ECO at 217296a and signed off at 6a8644e;
-it ended SIGNOFF PASS with 30 checks passing, the committed views among
-them, and `signoff/pending` is empty. Its views are committed in `views/`
-(d99807a). Release 1.0 needs `make signoff` and `signoff run
-signoff/rambutan_scl.toml --release` from a clean checkout and an empty
-build folder; neither has been run at these commits (see Open items).
+**Status: release 1.0, tag `v1.0` on commit 9dfb281, SIGNOFF PASS (run
+release-1.0).** From a clean clone of 9dfb281 and an empty build folder,
+`make signoff` built the block through every stage to GDS, built the
+hand-off views, ended SIGNOFF PASS with 31 checks passing and 3 not
+applicable, and every own check passed (exit 0, 144.5 minutes). `signoff
+run signoff/rambutan_scl.toml --release` then passed on the same build, with
+its 7 faults caught, 4 of them release-only. All eight committed views in
+`views/` were byte-identical to the ones the run rebuilt, and every sign-off
+figure equalled the recorded one in `runs/signoff.csv` (run signoff-320e).
+The record is `runs/release_1_0.rst`, the release notes are
+`doc/release_notes.rst`. The commits after 9dfb281 add only the records and
+notes of the release and change no file that the build or sign-off reads.
+The RTL is frozen at 2ef398c (see RTL freeze), and `signoff/pending` is
+empty.
 
 ## Targets against measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | at least 999.5 branches per 1,000 cycles | 1000 | signoff-320e, 6a8644e (sign-off's bench) |
-| fetch bus latency | exactly 2 cycles | 2 | signoff-320e, 6a8644e |
-| retire to update record, empty queue | at most 9 cycles | 7 | signoff-320e, 6a8644e |
-| coverage | 90% lines and branches | 100% lines, 100% branches (sign-off) | signoff-320e, 6a8644e |
-| mutants | 85% of 30, 70% of 20 in control | 100% of all, 90% of control (sign-off) | signoff-320e, 6a8644e |
-| setup at SS, 5% OCV, 33 ps uncertainty (sign-off) | slack at least 0 | +17.4 ps func, +43.9 ps shift | signoff-320e, 6a8644e |
-| hold at SS, TT and FF (sign-off) | slack at least 0; 5 ps at FF kept for the top | +30.0, +19.8, +8.4 ps (both modes) | signoff-320e, 6a8644e |
-| global route overflow | none | 0 | signoff-320e, 6a8644e |
-| detailed route | no marker | 0 router markers, 0 antenna nets (route, shift ECO and slew ECO routes) | signoff-320e, 6a8644e |
-| cells as placed | about 47,000 | 47,821 after routing, fill, tap and decap aside (sign-off) | signoff-320e, 6a8644e |
+| throughput | at least 999.5 branches per 1,000 cycles | 1000 | release-1.0, 9dfb281 (sign-off's bench) |
+| fetch bus latency | exactly 2 cycles | 2 | release-1.0, 9dfb281 |
+| retire to update record, empty queue | at most 9 cycles | 7 | release-1.0, 9dfb281 |
+| coverage | 90% lines and branches | 100% lines, 100% branches (sign-off) | release-1.0, 9dfb281 |
+| mutants | 85% of 30, 70% of 20 in control | 100% of all, 90% of control (sign-off) | release-1.0, 9dfb281 |
+| setup at SS, 5% OCV, 33 ps uncertainty (sign-off) | slack at least 0 | +17.4 ps func, +43.9 ps shift | release-1.0, 9dfb281 |
+| hold at SS, TT and FF (sign-off) | slack at least 0; 5 ps at FF kept for the top | +30.0, +19.8, +8.4 ps (both modes) | release-1.0, 9dfb281 |
+| global route overflow | none | 0 | release-1.0, 9dfb281 |
+| detailed route | no marker | 0 router markers, 0 antenna nets (route, shift ECO and slew ECO routes) | release-1.0, 9dfb281 |
+| cells as placed | about 47,000 | 47,821 after routing, fill, tap and decap aside (sign-off) | release-1.0, 9dfb281 |
 | starting utilization | 54% | 54.0%, core 150.228 x 93.960 um, die 154.548 x 98.280 um | place-320, 2ef398c |
-| die area | at most 15,190 um2 | 15,189 um2 (sign-off) | signoff-320e, 6a8644e |
-| core utilization, final | at most 70% (plan) | 69.0% (sign-off) | signoff-320e, 6a8644e |
-| static IR drop | 2% per rail | 1.26% VDD, 0.95% VSS (sign-off) | signoff-320e, 6a8644e |
-| clock slew | at most 60 ps at TT | 30.6 ps (sign-off) | signoff-320e, 6a8644e |
-| port register skew | at most 55.55 ps | 34.9 ps SS, 37.9 ps TT, 38.6 ps FF (sign-off) | signoff-320e, 6a8644e |
-| slew | at most 320 ps | 275.3 ps worst, at FF (sign-off) | signoff-320e, 6a8644e |
-| Vt mix after closure | SLVT at most 28%, RVT at least 30% | SLVT 1.4%, RVT 83.1% of 47,821 cells (`make backend_reports`) | signoff-320e, 6a8644e |
-| power at 900 MHz, workload | none set | 59.5 mW (sign-off, typical) | signoff-320e, 6a8644e |
-| scan shift, final netlist | every chain returns its pattern, resets held inactive | 8 of 8, no reset seen during shift | signoff-320e, 6a8644e |
-| hand-off views | equal to a new build | 8 of 8 committed views equal (sign-off's rebuilt) | signoff-320e, 6a8644e |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable | signoff-320e, 6a8644e |
+| die area | at most 15,190 um2 | 15,189 um2 (sign-off) | release-1.0, 9dfb281 |
+| core utilization, final | at most 70% (plan) | 69.0% (sign-off) | release-1.0, 9dfb281 |
+| static IR drop | 2% per rail | 1.26% VDD, 0.95% VSS (sign-off) | release-1.0, 9dfb281 |
+| clock slew | at most 60 ps at TT | 30.6 ps (sign-off) | release-1.0, 9dfb281 |
+| port register skew | at most 55.55 ps | 34.9 ps SS, 37.9 ps TT, 38.6 ps FF (sign-off) | release-1.0, 9dfb281 |
+| slew | at most 320 ps | 275.3 ps worst, at FF (sign-off) | release-1.0, 9dfb281 |
+| Vt mix after closure | SLVT at most 28%, RVT at least 30% | SLVT 1.4%, RVT 83.1% of 47,821 cells (`make backend_reports`) | release-1.0, 9dfb281 |
+| power at 900 MHz, workload | none set | 59.5 mW (sign-off, typical) | release-1.0, 9dfb281 |
+| scan shift, final netlist | every chain returns its pattern, resets held inactive | 8 of 8, no reset seen during shift | release-1.0, 9dfb281 |
+| hand-off views | equal to a new build | 8 of 8 committed views byte-identical to the rebuilt ones (sign-off's rebuilt) | release-1.0, 9dfb281 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks pass, 3 not applicable; `--release` passes, 7 of 7 faults | release-1.0, 9dfb281 |
 
 Figures before sign-off come from the flow's own estimates and the SRAMs'
 typical-only Liberty, so they are estimates. Run records are in `runs/`;
@@ -75,7 +79,7 @@ review or a failing test, named in its commit.
 | `rtl/` | SystemVerilog, one module per file; `rambutan_scl.sv` is the top |
 | `tb/` | self-checking testbench, scoreboard and the project's fakeregfile models |
 | `model/` | reference model in Python, trace generator and the model's own checks |
-| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table and integration notes |
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the integration notes and the release notes (`release_notes.rst`) |
 | `flow/` | SDC, Yosys and OpenROAD stage scripts, settings (`config.mk`, `backend.mk`) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `tests/` | scan shift and four-state simulations, test inputs in `tests/cases/` |
@@ -123,29 +127,44 @@ length follows heap addresses, the tree stage gave a different database
 each time (record "Repeatable build and views at BIAS_DEPTH 320"). Runs at
 other thread counts were not compared.
 
-Wall times at 14 threads, from run signoff-320c (empty build folder) and,
-for the slew ECO, run signoff-320e:
+## Rebuilding from a clean checkout
+
+    git clone <repository> rambutan-scl && cd rambutan-scl
+    git checkout v1.0
+    mkdir -p /var/cache/rambutan-v1.0 && ln -s /var/cache/rambutan-v1.0 build   # optional: build folder off the checkout
+    make signoff                              # block, views, sign-off and own checks
+    signoff run signoff/rambutan_scl.toml --release --out /var/cache/rambutan-v1.0-release
+
+In run release-1.0 the detailed router reported a peak of 19.3 GB of memory
+(in the shift ECO's route), and the build folder took 3.8 GB of disk. The
+views land in `build/views`, and sign-off compares the committed ones with
+them. `make views` alone rebuilds the views from an existing final database.
+
+Wall times at 14 threads, from run release-1.0 (clean clone, empty build
+folder), from the file times of each stage's output:
 
 | stage | minutes |
 |---|---|
-| synthesis, floorplan, grid, scan swap | 1 |
-| global placement | 5 |
-| scan stitch, detail placement, placement repair | 2 |
-| clock tree and its repair | 12 |
-| shift-mode hold | 1 |
-| global route and repair | 8 |
-| detailed route | 20 |
-| func ECO | 2 |
-| shift ECO and whole route | 20 |
-| slew ECO and whole route | 19 |
-| threshold swap, fill, final database, GDS | 4 |
-| views | 5 |
-| sign-off command | 9 |
-| own checks after sign-off | 16 |
+| synthesis, floorplan, grid, scan swap | 1.2 |
+| global placement | 4.8 |
+| scan stitch, detail placement, placement repair | 2.6 |
+| clock tree and its repair | 13.5 |
+| shift-mode hold | 1.0 |
+| global route and repair | 6.4 |
+| detailed route | 21.4 |
+| func ECO | 4.4 |
+| shift ECO and whole route | 26.4 |
+| slew ECO and whole route | 27.4 |
+| threshold swap, fill, final database, GDS | 6.0 |
+| views | 5.4 |
+| sign-off command | 10.1 |
+| own checks after sign-off | 14.0 |
+| `make signoff` in all | 144.5 |
+| `signoff run signoff/rambutan_scl.toml --release`, beside the own checks | 19.4 |
 
-So `make signoff` takes a little under two hours from an empty build
-folder. `signoff run signoff/rambutan_scl.toml --release` has not been run
-on the block yet.
+So a release takes about two and a half hours from an empty build folder.
+The first 26 minutes of that run overlapped another sign-off run at the
+lowest priority, and its own checks overlapped its `--release` run.
 
 A stage runs again exactly when the content of one of its inputs changed
 since its output was built, whatever the file dates: its scripts and every
@@ -160,22 +179,28 @@ that one wrote the same output.
 
 `signoff/pending` is empty. Open, and why:
 
-- Release 1.0 is not made. It needs `make signoff` and `signoff run
-  signoff/rambutan_scl.toml --release` from a clean checkout and an empty
-  build folder at one commit, about two and a half hours at 14 threads, then
-  the `v1.0` tag, the release record in `runs/` and the release notes. The
-  four release-only faults (model at the wrong corner, model with drivers,
-  Vt mix all SLVT, broken scan chain) were each planted by hand in a copy of
-  the signoff-320 build and each was caught; `--release` itself has not run.
-- Until 40c5767 `make signoff` exited 1 even when every verdict passed (it
-  compared the sign-off line with the exact text `SIGNOFF PASS`), signoff-320c
-  and signoff-320e among them; see the record of signoff-320e.
-- Run signoff-320e was not built from an empty folder: it continued the
-  signoff-320d build from the slew ECO on. That the rebuilt views match
-  rests on the repeat shown by signoff-320d and its twin.
-- Setup at SS has 17.4 ps and hold at FF 8.4 ps. The whole routes of the
-  shift and slew ECOs move wires again; a net that such a route leaves over
-  the slew limit is now split, but a setup or hold move is mended only by the
-  threshold swap.
+- Thin margins. Setup at SS has 17.4 ps and hold at FF 8.4 ps, against the
+  5 ps at FF that the block keeps for flat timing at the top. The whole
+  routes of the shift and slew ECOs move wires again; a net that such a
+  route leaves over the slew limit is split, but a setup or hold move is
+  mended only by the threshold swap.
+- The register-file macros have typical-only Liberty and no layout: every
+  figure that rests on their timing or power (4 mW a macro assumed) is an
+  estimate, and they are black boxes under their LEF names in the GDS.
+- The timing models carry no OCV derate and one, late, clock-to-output arc
+  an output; the margins that the top must add are in the integration notes
+  (Hand-off views).
+- Capture in test mode is not timed, and the drop of the top's grid is not
+  analysed. Sign-off's equivalence compares with `scan_en` = 0 only; shift
+  is covered by the project's scan shift simulation of every chain.
+- Two control mutants survive sign-off's draw, both a sweep offset bit of a
+  bias table inverted; the reasoning that no test can tell them from the
+  design is in the bench record, and no tool proved them equivalent.
+- Builds were compared at 14 threads only.
+- The touched-net search of `flow/slew_eco.tcl` repeats that of
+  `flow/eco.tcl`, and its SPEF and SDC reading repeats `flow/vt_swap.tcl`;
+  they were left so that the released stage scripts stay as signed off.
 - The global router detours about a hundred clock nets; the clock-gate
   copies and the ungated-tree fix keep the port registers off them.
+- Until 40c5767 `make signoff` exited 1 even when every verdict passed; see
+  the record of signoff-320e.

@@ -25,8 +25,8 @@ run signoff/rambutan_scl.toml --release` then passed on the same build, with
 its 7 faults caught, 4 of them release-only. All eight committed views in
 `views/` were byte-identical to the ones the run rebuilt, and every sign-off
 figure equalled the recorded one in `runs/signoff.csv` (run signoff-320e).
-The record is `runs/release_1_0.rst`, the release notes are
-`doc/release_notes.rst`. The commits after 9dfb281 add only the records and
+The run is recorded in "Release 1.0" in `runs/`, and the release notes,
+"Rambutan-SCL release 1.0", are in `doc/`. The commits after 9dfb281 add only the records and
 notes of the release and change no file that the build or sign-off reads.
 The RTL is frozen at 2ef398c (see RTL freeze), and `signoff/pending` is
 empty.

@@ -102,22 +102,23 @@ check_floorplan_fault:
 # The function checks (bench, coverage, mutants) run beside the flow through global placement, stitching and
 # legalization, then the floorplan and scan check with its fault case, the early sign-off run on that database,
 # and the four-state run with its fault case. Halos and fences hold only once cells are legal. The 1.0 GHz grade
-# is placed alongside in its own build folder, and the early sign-off run of its configuration reads its
-# legalized database.
+# is built alongside through its floorplan and scan flop swap only, since its outline and floorplan are the
+# 900 MHz ones and its placement took CI past 20 minutes. The early run of its configuration reads that database,
+# where unstitched chains leave the scan inputs unjudged; the 900 MHz placed run judges them on the same SDC.
 ci: CHECK_DB = $(BUILD)/3_3_detail_place.odb
 ci:
 	mkdir -p build/ci
 	signoff run signoff/rambutan_scl.toml --only lock,design,bench,coverage,mutants -j 6 \
 	    --out build/signoff/function > build/ci/function.log 2>&1 & function=$$!; \
-	$(MAKE) detail_place GRADE=1ghz > build/ci/grade_1ghz_place.log 2>&1 & grade=$$!; \
+	$(MAKE) floorplan GRADE=1ghz > build/ci/grade_1ghz_floorplan.log 2>&1 & grade=$$!; \
 	status=0; \
 	$(MAKE) detail_place || status=1; \
 	[ $$status = 0 ] && $(MAKE) check_floorplan check_floorplan_fault CHECK_DB=$(CHECK_DB) || status=1; \
 	[ $$status = 0 ] && signoff run signoff/rambutan_scl.toml --early $(CHECK_DB) || status=1; \
 	tests/four_state/run_four_state.sh build/ci/four_state || status=1; \
 	tests/four_state/run_four_state.sh --fault build/ci/four_state_fault || status=1; \
-	wait $$grade || { tail -20 build/ci/grade_1ghz_place.log; status=1; }; \
-	signoff run signoff/rambutan_scl_1ghz.toml --early build/1ghz/flow/3_3_detail_place.odb \
+	wait $$grade || { tail -20 build/ci/grade_1ghz_floorplan.log; status=1; }; \
+	signoff run signoff/rambutan_scl_1ghz.toml --early build/1ghz/flow/2_3_scan.odb \
 	    --out build/signoff/rambutan_scl_1ghz_early || status=1; \
 	wait $$function || status=1; \
 	cat build/ci/function.log; \

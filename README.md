@@ -151,9 +151,11 @@ lock,design,bench,coverage,mutants` beside the flow from synthesis through
 detailed placement (which stops on a constraint that matches nothing, an
 unclean `check_setup`, or an unconnected supply), the floorplan and scan check
 with its damaged-database case, `signoff run --early` on the placed database,
-and the four-state Icarus run with its fault case. Beside them it places the
-1.0 GHz grade in `build/1ghz` and runs `signoff run
-signoff/rambutan_scl_1ghz.toml --early` on its legalized database.
+and the four-state Icarus run with its fault case. Beside them it builds the
+1.0 GHz grade in `build/1ghz` through its floorplan and scan flop swap, and
+runs `signoff run signoff/rambutan_scl_1ghz.toml --early` on that database.
+The grade shares the 900 MHz outline and floorplan, so CI places only the
+900 MHz block.
 
 ## Make targets
 

@@ -178,7 +178,7 @@ that rests on the SRAMs' typical-only Liberty is an estimate.
    * - `grade-1ghz-1 <grade_1ghz.rst>`_
      - 9c46ea2 (RTL 2ef398c), 1.0 GHz grade, 14 threads, clean clone and
        empty build folder; sign-off again at d393c4f
-     - GDS, views, ``make signoff GRADE=1ghz``; first sign-off FAIL on power and IR only (workload period); again at 5d506e1, SIGNOFF PASS with 30 checks and every own check passing across the two runs; ``--release`` at d393c4f: not finished: it was still planting its faults when the session ended, after 29 checks had passed and none had failed, so the release run of 1.1 stays open
+     - GDS, views, ``make signoff GRADE=1ghz``; first sign-off FAIL on power and IR only (workload period); again at 5d506e1, SIGNOFF PASS with 30 checks and every own check passing across the two runs; ``--release`` at d393c4f: SIGNOFF PASS, 31 checks, 7 of 7 faults
      - +17.3 (sign-off)
      - 0
      - +8.3 (FF) (sign-off)

@@ -45,7 +45,7 @@ the west and east columns, the fetch feedthrough band along the north edge).
   workload at 1,000 ps (5d506e1), the same command on the same build, whose
   stages were all current, ended SIGNOFF PASS with 30 checks, and the power
   report passed. `signoff run signoff/rambutan_scl_1ghz.toml --release` at
-  d393c4f: not finished: it was still planting its faults when the session ended, after 29 checks had passed and none had failed, so the release run of 1.1 stays open. The runs are recorded in "1.0 GHz grade" in `runs/`.
+  d393c4f: passed on that build, with 31 checks passing and 3 not applicable, its 7 faults caught and the 21 record items equal to the committed rows (run grade-1ghz-1, 79 minutes beside other runs). The runs are recorded in "1.0 GHz grade" in `runs/`.
 
 The RTL is frozen at 2ef398c (see RTL freeze), and `signoff/pending` is
 empty.
@@ -105,7 +105,7 @@ final database of run grade-1ghz-1 (built at 9c46ea2), judged at 5d506e1 and d39
 | bench goals | as 1.0 | 1000 branches per 1,000 cycles, fetch 2 cycles, retire to record 7 cycles | grade-1ghz-1, d393c4f |
 | scan shift, final netlist | every chain returns its pattern | 8 of 8 | grade-1ghz-1, 9c46ea2 |
 | hand-off views | equal to a new build | 9 of 9 committed views equal to the ones rebuilt from the same final database (sign-off's rebuilt); no second build | grade-1ghz-1, d393c4f |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable (frozen, antenna, levels; record, whose rows that run wrote); `--release`: not finished: it was still planting its faults when the session ended, after 29 checks had passed and none had failed, so the release run of 1.1 stays open | grade-1ghz-1, d393c4f |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable (frozen, antenna, levels; record, whose rows that run wrote); `--release` at d393c4f on that build: SIGNOFF PASS, 31 checks pass, 3 not applicable, 7 of 7 faults caught | grade-1ghz-1, d393c4f |
 
 Figures before sign-off come from the flow's own estimates and the SRAMs'
 typical-only Liberty, so they are estimates. Run records are in `runs/`;
@@ -247,10 +247,9 @@ that one wrote the same output.
 
 `signoff/pending` is empty. Open, and why:
 
-- `signoff run signoff/rambutan_scl_1ghz.toml --release` at d393c4f did not
-  finish in this session (29 checks passed, the faults still running); the
-  run at 5d506e1 caught 6 of 7 faults and failed on the Vt mix fault's
-  command, since fixed, and on the then missing record rows.
+- Sign-off of grade-1ghz-1 passed across two commits of one build: the
+  build and its first sign-off ran at 9c46ea2, and sign-off passed at
+  5d506e1 after the power workload's period was fixed (no stage ran again).
 - The 1.0 GHz grade was built once (grade-1ghz-1). Its committed views were
   written from that build and compared with views written again from the
   same final database; a second build from an empty folder, which would

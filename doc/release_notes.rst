@@ -4,7 +4,7 @@ Rambutan-SCL release notes
 Release 1.1
 -----------
 
-Release 1.1 adds a 1.0 GHz speed grade of the block. It is commit d393c4f,
+Release 1.1 adds a 1.0 GHz speed grade of the block. It is commit 50ad915,
 built with ``make signoff GRADE=1ghz`` from the frozen RTL (2ef398c,
 ``BIAS_DEPTH`` 320) on the released outline, with the same macro positions
 and pin sides, so that it drops into the same slot of the core. The 900 MHz
@@ -60,11 +60,19 @@ DEF and SPEF among them. Sign-off passed again on that build at af6242e.
      - 1.40% (9.8 mV, sign-off)
      - 1.26%
 
+From a clean clone of 50ad915 and an empty build folder, ``make signoff
+GRADE=1ghz SIGNOFF_ARGS=--record`` ended SIGNOFF PASS with every own check
+passing, and ``signoff run signoff/rambutan_scl_1ghz.toml --release`` then
+passed on the same build with its 7 faults caught (run grade-1ghz-2). That
+build gave the same 15 view checksums and the same recorded figures as the
+grade's first build (grade-1ghz-1, from 9c46ea2), from which the views were
+committed. The commits after 50ad915 add the records and this note and
+change the CI target, and no build stage reads them.
+
 The grade's runs are recorded in "1.0 GHz grade" in ``runs/``. Open for the
-grade: its build was made once, so its views were compared only with views
-written again from the same database; setup at SS keeps 17.3 ps and hold at
-FF 8.3 ps against the +5 ps goal; the SRAM figures are estimates on the
-macros' typical-only models.
+grade: setup at SS keeps 17.3 ps and hold at FF 8.3 ps against the +5 ps
+goal, and the SRAM figures are estimates on the macros' typical-only
+models.
 
 Release 1.0
 -----------

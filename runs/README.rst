@@ -185,6 +185,16 @@ that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0
      - 0 router markers; no deck marker beyond the stock classes
      - 9,713
+   * - `grade-1ghz-2 <grade_1ghz.rst>`_
+     - 50ad915 (RTL 2ef398c), 1.0 GHz grade, 14 threads, clean clone and
+       empty build folder
+     - GDS, views, ``make signoff GRADE=1ghz SIGNOFF_ARGS=--record`` (exit 0), SIGNOFF PASS with 30 checks, every own check passing, recorded rows unchanged; 15 view checksums equal to grade-1ghz-1's; ``--release``: SIGNOFF PASS, 31 checks, 7 of 7 faults
+     - +17.3 (sign-off)
+     - 0
+     - +8.3 (FF) (sign-off)
+     - 0
+     - 0 router markers
+     - 9,713
    * - `grades-900 <grade_1ghz.rst>`_
      - afb9880 (RTL 2ef398c), 900 MHz, 14 threads, clean clone and empty
        build folder; views and sign-off at af6242e

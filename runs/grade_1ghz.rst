@@ -234,6 +234,40 @@ The model test put the derated flat timing above the models by 6.9 to
 33.8 ps at input setup, 8.4 to 20.5 ps at input hold and 11.6 to 34.0 ps at
 clock-to-output.
 
+Second grade build and release run (grade-1ghz-2)
+-------------------------------------------------
+
+The first build's sign-off passed across two commits, so a clean clone of
+50ad915 with an empty build folder ran ``make signoff GRADE=1ghz
+SIGNOFF_ARGS=--record`` at one commit. Its first half shared the machine
+with the ``--release`` run above and a CI trial, and its own checks ran
+beside its own ``--release`` run, so its 313 minutes are not an idle
+machine's time. Every stage's database up to the shift-mode hold repair had
+the checksum of grade-1ghz-1's. From global route on the databases differ
+in their bytes, but the global route's DEF and route guides written from
+both were identical, and every later SPEF differed only in its date line.
+
+::
+
+    MANIFEST PASS: 15 views, equal to views/1ghz/rambutan_scl.sha256
+    SIGNOFF PASS rambutan_scl_1ghz: 30 passed; not applicable: frozen, antenna, levels, record
+
+Every own check passed (views, scan shift and its reset case, four-state,
+backend reports, record, power report, model test), and make exited 0. The
+rows that ``--record`` wrote equal the committed ones (setup
+0.017253 ns, hold 0.008333 ns, 67.215 mW, 7,549.7 um2). The leakage by
+threshold from its per-instance power is that of grade-1ghz-1 (SLVT
+202.2 uW, LVT 6.5 uW, RVT 5.4 uW). ``signoff run
+signoff/rambutan_scl_1ghz.toml --release`` at 50ad915 on this build:
+
+::
+
+    PASS  faults       7 of 7 items passed, 813 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rambutan_scl_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
+It took 44 minutes. Release 1.1 is 50ad915.
+
 The 900 MHz block after the grades (grades-900)
 -----------------------------------------------
 

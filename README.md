@@ -34,18 +34,26 @@ the west and east columns, the fetch feedthrough band along the north edge).
   `make signoff SIGNOFF_ARGS=--record` at af6242e on that build ended
   SIGNOFF PASS (30 checks, the recorded figures unchanged), and every own
   check passed; the make was stopped just after the model test had printed
-  MODEL TEST PASS, before it wrote that last verdict line. At d393c4f,
+  MODEL TEST PASS, before it wrote that last verdict line. At eec1ae4,
   `make -n gds` on that build folder lists no stage to run (the placed
   timing report, which `make gds` does not build, aside).
-- **1.0 GHz, release 1.1, commit d393c4f, SIGNOFF PASS (run
-  grade-1ghz-1).** From a clean clone of 9c46ea2 and an empty build folder,
+- **1.0 GHz, release 1.1, commit 50ad915, SIGNOFF PASS (run
+  grade-1ghz-2).** From a clean clone of 50ad915 and an empty build folder,
   `make signoff GRADE=1ghz SIGNOFF_ARGS=--record` built the grade to GDS and
-  its views; sign-off then failed power and IR only, since the workload ran
-  at 1,111 ps, and every own check but the power report passed. With the
-  workload at 1,000 ps (5d506e1), the same command on the same build, whose
-  stages were all current, ended SIGNOFF PASS with 30 checks, and the power
-  report passed. `signoff run signoff/rambutan_scl_1ghz.toml --release` at
-  d393c4f: passed on that build, with 31 checks passing and 3 not applicable, its 7 faults caught and the 21 record items equal to the committed rows (run grade-1ghz-1, 79 minutes beside other runs). The runs are recorded in "1.0 GHz grade" in `runs/`.
+  its views, ended SIGNOFF PASS with 30 checks passing and 4 not applicable
+  (frozen, antenna, levels, and record, whose rows that run wrote again
+  unchanged), and every own check passed; make exited 0 after 313 minutes,
+  part of them beside other runs.
+  `signoff run signoff/rambutan_scl_1ghz.toml --release` then passed on that
+  build in 44 minutes, with 31 checks passing and its 7 faults caught. The
+  build gave the results of the first grade build (grade-1ghz-1, from
+  9c46ea2): its 15 view checksums equal the committed ones, and the
+  recorded figures are unchanged. The first build's
+  sign-off had passed across two commits (9c46ea2 and 5d506e1, after the
+  power workload's period was fixed), and its `--release` at d393c4f passed
+  too. Commits after 50ad915 change only the records, the documents and the
+  CI target, which no build stage reads. The runs are recorded in "1.0 GHz
+  grade" in `runs/`.
 
 The RTL is frozen at 2ef398c (see RTL freeze), and `signoff/pending` is
 empty.
@@ -83,29 +91,30 @@ empty.
 
 The grade's limits are the specification's for 1.0 GHz
 (`signoff/rambutan_scl_1ghz.limits.toml`). Sign-off figures are from the
-final database of run grade-1ghz-1 (built at 9c46ea2), judged at 5d506e1 and d393c4f.
+final database of run grade-1ghz-2 (a clean build at 50ad915), which equal
+those of grade-1ghz-1.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 33 ps uncertainty (sign-off) | slack at least 0 | +17.3 ps func, +145.3 ps shift | grade-1ghz-1, d393c4f |
-| hold at SS, TT and FF (sign-off) | slack at least 0; goal +5 ps | +26.7, +16.7, +8.3 ps (both modes) | grade-1ghz-1, d393c4f |
-| reset and crossing bound | 1,000 ps | met in both modes (sign-off slack) | grade-1ghz-1, d393c4f |
-| port budgets | 405/450 ps fetch, 504/450 ps retire, 540 ps record | met (sign-off slack) | grade-1ghz-1, d393c4f |
-| global route overflow | none | 0 | grade-1ghz-1, 9c46ea2 |
-| detailed route | no marker | 0 router markers, 0 antenna nets (route, shift ECO and slew ECO routes) | grade-1ghz-1, 9c46ea2 |
-| cells as placed | ceiling 94,000 | 48,053 (sign-off) | grade-1ghz-1, d393c4f |
-| die area, outline | the released outline | 15,189 um2, same macros and pins (sign-off, floorplan check) | grade-1ghz-1, d393c4f |
-| core utilization, final | at most 70% (plan) | 68.8% (sign-off) | grade-1ghz-1, d393c4f |
-| static IR drop | 2% per rail, macros at 4.44 mW | 1.40% (9.8 mV, sign-off) | grade-1ghz-1, d393c4f |
-| clock slew | at most 60 ps at TT | 30.6 ps (sign-off) | grade-1ghz-1, d393c4f |
-| port register skew | at most 50 ps | 25.0 ps SS, 19.4 ps TT, 20.1 ps FF (sign-off) | grade-1ghz-1, d393c4f |
-| slew | at most 320 ps | 259.8 ps worst, at SS (sign-off) | grade-1ghz-1, d393c4f |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 10.9%, LVT 8.7%, RVT 80.3% of 48,053 cells (`make backend_reports`, view) | grade-1ghz-1, 9c46ea2 |
-| power at 1.0 GHz, workload | reported | 67.2 mW at TT (sign-off), against 59.5 mW at 900 MHz; leakage 0.21 mW, of which SLVT 0.20 mW, LVT 0.007 mW, RVT 0.005 mW | grade-1ghz-1, d393c4f |
-| bench goals | as 1.0 | 1000 branches per 1,000 cycles, fetch 2 cycles, retire to record 7 cycles | grade-1ghz-1, d393c4f |
-| scan shift, final netlist | every chain returns its pattern | 8 of 8 | grade-1ghz-1, 9c46ea2 |
-| hand-off views | equal to a new build | 9 of 9 committed views equal to the ones rebuilt from the same final database (sign-off's rebuilt); no second build | grade-1ghz-1, d393c4f |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable (frozen, antenna, levels; record, whose rows that run wrote); `--release` at d393c4f on that build: SIGNOFF PASS, 31 checks pass, 3 not applicable, 7 of 7 faults caught | grade-1ghz-1, d393c4f |
+| setup at SS, 5% OCV, 33 ps uncertainty (sign-off) | slack at least 0 | +17.3 ps func, +145.3 ps shift | grade-1ghz-2, 50ad915 |
+| hold at SS, TT and FF (sign-off) | slack at least 0; goal +5 ps | +26.7, +16.7, +8.3 ps (both modes) | grade-1ghz-2, 50ad915 |
+| reset and crossing bound | 1,000 ps | met in both modes (sign-off slack) | grade-1ghz-2, 50ad915 |
+| port budgets | 405/450 ps fetch, 504/450 ps retire, 540 ps record | met (sign-off slack) | grade-1ghz-2, 50ad915 |
+| global route overflow | none | 0 | grade-1ghz-2, 50ad915 |
+| detailed route | no marker | 0 router markers, 0 antenna nets (route, shift ECO and slew ECO routes) | grade-1ghz-2, 50ad915 |
+| cells as placed | ceiling 94,000 | 48,053 (sign-off) | grade-1ghz-2, 50ad915 |
+| die area, outline | the released outline | 15,189 um2, same macros and pins (sign-off, floorplan check) | grade-1ghz-2, 50ad915 |
+| core utilization, final | at most 70% (plan) | 68.8% (sign-off) | grade-1ghz-2, 50ad915 |
+| static IR drop | 2% per rail, macros at 4.44 mW | 1.40% (9.8 mV, sign-off) | grade-1ghz-2, 50ad915 |
+| clock slew | at most 60 ps at TT | 30.6 ps (sign-off) | grade-1ghz-2, 50ad915 |
+| port register skew | at most 50 ps | 25.0 ps SS, 19.4 ps TT, 20.1 ps FF (sign-off) | grade-1ghz-2, 50ad915 |
+| slew | at most 320 ps | 259.8 ps worst, at SS (sign-off) | grade-1ghz-2, 50ad915 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 10.9%, LVT 8.7%, RVT 80.3% of 48,053 cells (`make backend_reports`, view) | grade-1ghz-2, 50ad915 |
+| power at 1.0 GHz, workload | reported | 67.2 mW at TT (sign-off), against 59.5 mW at 900 MHz; leakage 0.21 mW, of which SLVT 0.20 mW, LVT 0.007 mW, RVT 0.005 mW | grade-1ghz-2, 50ad915 |
+| bench goals | as 1.0 | 1000 branches per 1,000 cycles, fetch 2 cycles, retire to record 7 cycles | grade-1ghz-2, 50ad915 |
+| scan shift, final netlist | every chain returns its pattern | 8 of 8 | grade-1ghz-2, 50ad915 |
+| hand-off views | equal to a new build | 15 of 15 view checksums of grade-1ghz-2 equal to the views committed from grade-1ghz-1 (manifest check, sign-off's rebuilt) | grade-1ghz-2, 50ad915 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable (frozen, antenna, levels; record, whose rows that run wrote); `--release` on that build: SIGNOFF PASS, 31 checks pass, 3 not applicable, 7 of 7 faults caught | grade-1ghz-2, 50ad915 |
 
 Figures before sign-off come from the flow's own estimates and the SRAMs'
 typical-only Liberty, so they are estimates. Run records are in `runs/`;
@@ -191,7 +200,7 @@ other thread counts were not compared.
 ## Rebuilding from a clean checkout
 
     git clone <repository> rambutan-scl && cd rambutan-scl
-    git checkout d393c4f                      # release 1.1; both grades build from it
+    git checkout 50ad915                      # release 1.1; both grades build from it
     make signoff GRADE=1ghz                   # the 1.0 GHz grade in build/1ghz
     signoff run signoff/rambutan_scl_1ghz.toml --release --out /var/cache/rambutan-1.1-release
 
@@ -247,13 +256,6 @@ that one wrote the same output.
 
 `signoff/pending` is empty. Open, and why:
 
-- Sign-off of grade-1ghz-1 passed across two commits of one build: the
-  build and its first sign-off ran at 9c46ea2, and sign-off passed at
-  5d506e1 after the power workload's period was fixed (no stage ran again).
-- The 1.0 GHz grade was built once (grade-1ghz-1). Its committed views were
-  written from that build and compared with views written again from the
-  same final database; a second build from an empty folder, which would
-  show that the grade's build repeats, was not run.
 - The grade's thin margins: setup at SS +17.3 ps and hold at FF +8.3 ps,
   against the +5 ps goal.
 - The grade's flow still routes the whole block three times (first route,
@@ -264,9 +266,13 @@ that one wrote the same output.
   databases of one build each; the local history clock-gate enables and the
   bias table offset-to-value paths remain the worst paths (+17.3 to +41 ps,
   `runs/grade_1ghz_paths.txt`).
-- CI now places the 1.0 GHz grade beside the 900 MHz block. On this machine
-  it passed while two builds shared the cores, so its time on an idle
+- CI took 1,369 s on the landing that placed the 1.0 GHz grade beside the
+  900 MHz block, over its 20-minute aim. It now builds the grade through its
+  floorplan only (2142180); on this machine that CI passed in 1,423 s while
+  a grade build and a release run shared the cores, so its time on an idle
   machine was not measured.
+- Builds of the grade repeated at 14 threads only (grade-1ghz-1 and
+  grade-1ghz-2).
 
 For the 900 MHz block of release 1.0, which stays as released:
 

@@ -287,4 +287,4 @@ equalled release 1.0's. The Vt mix view and the new manifest were committed
 (af6242e), and ``make signoff SIGNOFF_ARGS=--record`` ran at that commit on
 the same build: SIGNOFF PASS with 30 checks passing, and the recorded rows
 of ``runs/signoff.csv`` came out unchanged (setup +17.4 ps, hold at FF
-+8.4 ps, 59.5 mW, IR 1.26%, 69.0%, 47,821 cells). Its own checks that ran before the session's end passed: views, scan shift, the reset-pulse case, four-state and the backend reports.
++8.4 ps, 59.5 mW, IR 1.26%, 69.0%, 47,821 cells). Its own checks that ran before that make was stopped passed: views, scan shift, the reset-pulse case, four-state and the backend reports.

@@ -10,24 +10,9 @@ fi
 work=${1:-build/four_state}
 mkdir -p "$work"
 
-# ICG MODEL
-# The RTL instantiates the kit's clock gate, whose Liberty function is a state table.
-cat > "$work/ICGx1_ASAP7_75t_R.v" <<'MODEL'
-module ICGx1_ASAP7_75t_R (input ENA, input SE, input CLK, output GCLK);
-  reg enabled;
-  always @* if (!CLK) enabled = ENA | SE;
-  assign GCLK = CLK & enabled;
-endmodule
-MODEL
-
 # BUILD
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb $files tb/models/fakeregfile_*.sv \
-    "$work/ICGx1_ASAP7_75t_R.v" tests/four_state/four_state_tb.sv > "$work/compile.log" 2>&1 || {
-    grep -v "sorry: constant selects" "$work/compile.log" >&2
-    echo "FOUR STATE FAIL: compile" >&2
-    exit 1
-}
+source tests/common/icarus_build.sh
+icarus_build "$work" four_state four_state_tb tests/four_state/four_state_tb.sv "FOUR STATE"
 
 # RUN
 # The fault run gives a reset pulse of no width, which must leave the outputs unknown.

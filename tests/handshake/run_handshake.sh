@@ -5,24 +5,9 @@ cd "$(dirname "$0")/../.."
 work=${1:-build/handshake}
 mkdir -p "$work"
 
-# ICG MODEL
-# The RTL instantiates the kit's clock gate, whose Liberty function is a state table.
-cat > "$work/ICGx1_ASAP7_75t_R.v" <<'MODEL'
-module ICGx1_ASAP7_75t_R (input ENA, input SE, input CLK, output GCLK);
-  reg enabled;
-  always @* if (!CLK) enabled = ENA | SE;
-  assign GCLK = CLK & enabled;
-endmodule
-MODEL
-
 # BUILD
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-iverilog -g2012 -o "$work/handshake.vvp" -s handshake_tb $files tb/models/fakeregfile_*.sv \
-    "$work/ICGx1_ASAP7_75t_R.v" tests/handshake/handshake_tb.sv > "$work/compile.log" 2>&1 || {
-    grep -v "sorry: constant selects" "$work/compile.log" >&2
-    echo "HANDSHAKE FAIL: compile" >&2
-    exit 1
-}
+source tests/common/icarus_build.sh
+icarus_build "$work" handshake handshake_tb tests/handshake/handshake_tb.sv "HANDSHAKE"
 
 # RUN
 # A presetn pulse against a late request synchronizer, then short core resets with the synchronizers as built.

@@ -198,7 +198,7 @@ review or a failing test, named in its commit.
 | `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the integration notes and the release notes (`release_notes.rst`) |
 | `flow/` | SDC, Yosys and OpenROAD stage scripts, settings (`config.mk`, `backend.mk`) |
 | `signoff/` | sign-off configuration and the locked limits |
-| `tests/` | scan shift, four-state and handshake simulations, test inputs in `tests/cases/` |
+| `tests/` | scan shift, four-state and handshake simulations (the latter two share `tests/common/`), test inputs in `tests/cases/` |
 | `runs/` | table of runs and their records |
 
 ## Tools
@@ -331,10 +331,10 @@ Open for the repaired RTL, and why:
   repair-1ghz it put repair cells up to 60.4 um from their pins, and a fetch
   input path then read -712.1 ps through two hold buffers. At density 0.65
   the 900 MHz shift-mode hold stage did not need it.
-- The handshake test repeats the four-state test's port declarations and
-  block instance (`tests/handshake/handshake_tb.sv` and
-  `tests/four_state/four_state_tb.sv`, 76 lines) and its run script's
-  clock-gate model and build lines; a shared file for both was not made.
+- The bench (`tb/rambutan_scl_tb.sv`) still declares the block's port
+  signals and instance on its own, as do the four-state and handshake
+  tests through their shared `tests/common/dut_instance.svh`; the bench
+  does not include that file.
 - The configuration of a command word that waits for the sweep is loaded
   at once, but no port can show it: no branch trains before the sweep ends.
 - Power on M7 over the loop ways, against the Floorplan requirement of

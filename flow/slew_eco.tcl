@@ -56,6 +56,18 @@ if {[regexp {VIOLATED} $slew_report] && $parsed == 0} {
 }
 set_max_transition $::env(SLEW_LIMIT_PS) [current_design]
 
+# NOTHING NEAR THE LIMIT
+# With no net within the margin the routed block stands as the shift ECO left it, and is passed on as it is, in
+# place of a whole detailed route that would change nothing the ECO needs (about 35 minutes at 7 threads).
+if {[dict size $nets] == 0} {
+    utl::info FLW 96 "Slew ECO: no net within $::env(SLEW_ECO_MARGIN)% of the slew limit; the shift ECO's routed\
+ block is passed on unchanged."
+    write_db $build/5_3_slew.odb
+    file copy -force $build/5_3_eco_shift.spef $build/5_3_slew.spef
+    report_stage 5_3_slew
+    exit
+}
+
 # WHAT THE ROUTED BLOCK HOLDS
 proc net_pins {net} {
     set pins {}

@@ -39,6 +39,9 @@ export SLEW_LIMIT_PS = 320
 export SLEW_ECO_MARGIN = 10
 export SLEW_ECO_FANOUT = 16
 export SLEW_ECO_BUFFER = BUFx6f_ASAP7_75t_R
+# The clock slew ECO moves the leaf buffer of each register clock pin over this slew at SS, in ps: about 53 ps
+# at TT against the specification's 60 ps there (flow/clock_slew_eco.tcl).
+export CLOCK_SLEW_ECO_PS = 60
 export VT_SWAP_ROUNDS = 3
 export VT_SWAP_HOLD_FLOOR = 5
 export HOLD_BUFFER_PERCENT = 20
@@ -135,6 +138,12 @@ $(BACKEND_BUILD)/5_3_eco_shift.odb:
 $(BACKEND_BUILD)/5_3_slew.odb:
 	$(call begin,5_3_slew) $(OPENROAD) flow/slew_eco.tcl |& tee $(BACKEND_LOGS)/5_3_slew.log
 	$(call end,5_3_slew)
+
+# Leaf clock buffers whose register clock pins stand over CLOCK_SLEW_ECO_PS at SS go to the centre of their
+# sinks, and the block is routed again (flow/clock_slew_eco.tcl).
+$(BACKEND_BUILD)/5_3_clock.odb:
+	$(call begin,5_3_clock) $(OPENROAD) flow/clock_slew_eco.tcl |& tee $(BACKEND_LOGS)/5_3_clock.log
+	$(call end,5_3_clock)
 
 # The last setup and slew misses are mended by threshold voltage alone, with no wire changed.
 $(BACKEND_BUILD)/5_3_vt_swap.odb:

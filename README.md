@@ -234,7 +234,7 @@ The grade shares the 900 MHz outline and floorplan, so CI places only the
 | `make synth` | `build/flow/1_synth.v` |
 | `make floorplan` | floorplan, grid and scan flop swap |
 | `make place` | placed, stitched and repaired database with a timing report |
-| `make cts`, `shift_hold`, `global_route`, `detail_route`, `eco`, `fill`, `final`, `gds` | the back-end stages in `flow/backend.mk`; `shift_hold` repairs shift-mode hold after the tree; `eco` repairs the routed block on its extraction in func mode, then in shift mode, and routes it again once; the slew ECO (`flow/slew_eco.tcl`) splits the loads of nets that the route left near the slew limit and routes again; a threshold-voltage swap (`flow/vt_swap.tcl`) then mends the last setup and slew misses with no wire changed |
+| `make cts`, `shift_hold`, `global_route`, `detail_route`, `eco`, `fill`, `final`, `gds` | the back-end stages in `flow/backend.mk`; `shift_hold` repairs shift-mode hold after the tree; `eco` repairs the routed block on its extraction in func mode, then in shift mode, and routes it again once; the slew ECO (`flow/slew_eco.tcl`) splits the loads of nets that the route left near the slew limit and routes again, and passes the block on unchanged where no net is near it; the clock slew ECO (`flow/clock_slew_eco.tcl`) moves the leaf buffer of any register clock pin over 60 ps at SS to the centre of its sinks and routes again, and likewise passes the block on where none is over; a threshold-voltage swap (`flow/vt_swap.tcl`) then mends the last setup and slew misses with no wire changed |
 | `make backend_reports`, `make check_utilization` | the project's own clock (SS, TT, FF), utilization and Vt mix reports on the final database; the utilization check alone |
 | `make record` | the timing record: worst setup (SS) and hold (FF, both modes) paths split into cell, wire and clock, the worst slack of each port group, each exception with its coverage and reason, hold cells by endpoint class and stage, clock arrivals at SS, TT and FF |
 | `make views`, `make views_power`, `make views_commit`, `make model_test` | the hand-off views from the final database (`flow/views.mk`) with their manifest; the power and IR report from sign-off's figures; the copy of the committed views into `views/`; the test of the timing models against flat timing |
@@ -390,6 +390,10 @@ For the 900 MHz block of release 1.0, which stays as released:
 - The touched-net search of `flow/slew_eco.tcl` repeats that of
   `flow/eco.tcl`, and its SPEF and SDC reading repeats `flow/vt_swap.tcl`;
   they were left so that the released stage scripts stay as signed off.
+  `flow/clock_slew_eco.tcl` repeats the slew ECO's touched-net search and
+  whole route (14 lines); a shared procedure would change the slew ECO's
+  script and so rerun its whole route in every build folder, and was not
+  made.
 - The global router detours about a hundred clock nets; the clock-gate
   copies and the ungated-tree fix keep the port registers off them.
 - Until 40c5767 `make signoff` exited 1 even when every verdict passed; see

@@ -33,6 +33,9 @@ export ECO_HOLD_MARGIN = 10
 # extraction, move to a leaf net of their clock domain within PORT_CLOCK_RADIUS um (sign-off's bound is 55.55).
 export PORT_CLOCK_TOLERANCE = 35
 export PORT_CLOCK_RADIUS = 20
+# After the routes, port registers further than this share of sign-off's bound (5% of the period) from their mean
+# move again (flow/port_clock_eco.tcl).
+export PORT_CLOCK_ECO_SHARE = 0.85
 # The slew ECO splits the loads of each net with a pin within SLEW_ECO_MARGIN percent of the kit's 320 ps limit
 # on the shift ECO's extraction, SLEW_ECO_FANOUT loads a buffer at most.
 export SLEW_LIMIT_PS = 320
@@ -144,6 +147,12 @@ $(BACKEND_BUILD)/5_3_slew.odb:
 $(BACKEND_BUILD)/5_3_clock.odb:
 	$(call begin,5_3_clock) $(OPENROAD) flow/clock_slew_eco.tcl |& tee $(BACKEND_LOGS)/5_3_clock.log
 	$(call end,5_3_clock)
+
+# Port registers that the routes took too far from the port registers' mean arrival move to another leaf net,
+# and the block is routed again (flow/port_clock_eco.tcl).
+$(BACKEND_BUILD)/5_3_port.odb:
+	$(call begin,5_3_port) $(OPENROAD) flow/port_clock_eco.tcl |& tee $(BACKEND_LOGS)/5_3_port.log
+	$(call end,5_3_port)
 
 # The last setup and slew misses are mended by threshold voltage alone, with no wire changed.
 $(BACKEND_BUILD)/5_3_vt_swap.odb:

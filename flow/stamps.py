@@ -73,8 +73,10 @@ def stages():
          ["5_3_eco_shift.odb", "5_3_eco_shift.spef"])
     back("5_3_clock", "flow/clock_slew_eco.tcl", ["5_3_clock.odb", "5_3_clock.spef"],
          ["5_3_slew.odb", "5_3_slew.spef"])
-    back("5_3_vt_swap", "flow/vt_swap.tcl", ["5_3_vt_swap.odb", "5_3_vt_swap.spef"],
+    back("5_3_port", "flow/port_clock_eco.tcl", ["5_3_port.odb", "5_3_port.spef"],
          ["5_3_clock.odb", "5_3_clock.spef"])
+    back("5_3_vt_swap", "flow/vt_swap.tcl", ["5_3_vt_swap.odb", "5_3_vt_swap.spef"],
+         ["5_3_port.odb", "5_3_port.spef"])
     back("5_4_fill", "flow/fill.tcl", ["5_4_fill.odb"], ["5_3_vt_swap.odb"])
     back("6_final", "flow/final.tcl", ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"], ["5_4_fill.odb"])
     back("6_gds", "flow/gds.py", ["6_final.gds"], ["6_final.def"])

@@ -1,11 +1,11 @@
 source flow/stage_report.tcl
-set database $build/5_3_clock.odb
+set database $build/5_3_port.odb
 set ::clock_tree_built 1
 source flow/open.tcl
 # The SDC is read again on the extraction, so that the port budgets count from the extracted mean arrival, as
 # in sign-off.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_3_clock.spef
+    read_spef -corner $corner $build/5_3_port.spef
 }
 read_sdc $::env(SDC_FILE)
 report_stage 5_3_vt_swap_before
@@ -137,4 +137,4 @@ if {[info exists ::env(VT_SWAP_POST_TCL)]} {
 }
 
 write_db $build/5_3_vt_swap.odb
-file copy -force $build/5_3_clock.spef $build/5_3_vt_swap.spef
+file copy -force $build/5_3_port.spef $build/5_3_vt_swap.spef

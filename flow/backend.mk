@@ -35,7 +35,8 @@ export PORT_CLOCK_TOLERANCE = 35
 export PORT_CLOCK_RADIUS = 20
 # After the routes, port registers further than this share of sign-off's bound (5% of the period) from their mean
 # move again (flow/port_clock_eco.tcl).
-export PORT_CLOCK_ECO_SHARE = 0.85
+export PORT_CLOCK_ECO_SHARE = 0.9
+export PORT_CLOCK_ECO_RADIUS = 50
 # The slew ECO splits the loads of each net with a pin within SLEW_ECO_MARGIN percent of the kit's 320 ps limit
 # on the shift ECO's extraction, SLEW_ECO_FANOUT loads a buffer at most.
 export SLEW_LIMIT_PS = 320
@@ -46,6 +47,7 @@ export SLEW_ECO_BUFFER = BUFx6f_ASAP7_75t_R
 # at TT against the specification's 60 ps there (flow/clock_slew_eco.tcl).
 export CLOCK_SLEW_ECO_PS = 60
 export VT_SWAP_ROUNDS = 3
+export VT_SWAP_SETUP_MARGIN = 5
 export VT_SWAP_HOLD_FLOOR = 5
 export HOLD_BUFFER_PERCENT = 20
 export CTS_MAX_DISPLACEMENT = 1000 200

@@ -4,8 +4,10 @@ source flow/stage_report.tcl
 # func ECO trims them before its repair, but the three whole routes after it move the clock wires again: in run
 # repair-1ghz-b one fetch port register stood 54.8 ps from the mean at SS at sign-off, against 50. Here the
 # routed extraction is checked again, and a port register further than PORT_CLOCK_ECO_SHARE of that bound from
-# the mean (at SS, the later corner) moves to a leaf net of its own clock domain, as in the func ECO, and the
-# block is routed again. With none that far the block is passed on unchanged.
+# the mean (at SS, the later corner) moves to a leaf net of its own clock domain within PORT_CLOCK_ECO_RADIUS
+# um, as in the func ECO, and the block is routed again. The reach is wider than the func ECO's, since the leaves
+# of the ungated tree in the north-west corner all stood 56 to 62 ps late and the nearest leaf nearer the mean
+# was 44.5 um away. With no register that far the block is passed on unchanged.
 set database $build/5_3_clock.odb
 set ::clock_tree_built 1
 source flow/open.tcl
@@ -25,7 +27,7 @@ source flow/route_layers.tcl
 global_route -start_incremental
 
 source flow/port_clocks.tcl
-set touched_names [trim_port_clocks $tolerance $::env(PORT_CLOCK_RADIUS)]
+set touched_names [trim_port_clocks $tolerance $::env(PORT_CLOCK_ECO_RADIUS)]
 if {![llength $touched_names]} {
     utl::info FLW 106 "Port clock ECO: the routed block is passed on unchanged."
     write_db $build/5_3_port.odb

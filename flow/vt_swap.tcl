@@ -14,7 +14,8 @@ report_stage 5_3_vt_swap_before
 # The whole route of each ECO moves wires again, so the last few misses of setup and slew are mended here by
 # threshold voltage alone: a cell's LVT and SLVT twins share its footprint and pins, so no wire changes. Cells
 # on failing setup paths and drivers of pins over the slew limit go one step faster (R to L, L to SL), for up
-# to VT_SWAP_ROUNDS rounds.
+# to VT_SWAP_ROUNDS rounds. Paths within VT_SWAP_SETUP_MARGIN ps of failing count too, since the final
+# database's extraction, after fill, read setup 3.7 to 4.5 ps worse than this stage (run repair-900b).
 set block [ord::get_db_block]
 set db [ord::get_db]
 proc faster {inst {flops 0}} {
@@ -71,7 +72,8 @@ set swapped 0
 for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
     set cells {}
     set drivers {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay max -slack_max $::env(VT_SWAP_SETUP_MARGIN) -group_path_count 200 \
+        -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
             set inst [inst_of_pin [get_full_name $pin]]
             if {$inst ne "NULL"} {

@@ -259,10 +259,33 @@ and 35.7 minutes at seven threads, with no antenna net:
      - +4.0
      - +30.6 / +10.0
 
-The func ECO's legalization needed the fallback once. The run had gone on
-to the shift ECO's whole route when the repair was recorded, and was
-stopped there: the slew ECO, the threshold swap, the GDS, the views and
-sign-off remain for the next build of this flow.
+The func ECO's legalization needed the fallback once. The run was stopped
+in the shift ECO's whole route and later went on from there on the same
+folder, each stage running again only where its inputs had changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's own timing)
+     - setup WNS (ps)
+     - hold SS / FF (ps)
+     - router violations
+   * - shift ECO (1 hold buffer), whole route in 44.2 min
+     - +82.2 (shift mode)
+     - +35.2 / +6.2
+     - 0, no antenna net
+   * - slew ECO (2 buffers on one net), whole route in 43.2 min
+     - -5.0
+     - +27.0 / +8.6
+     - 0, no antenna net
+   * - threshold swap, 7 cells
+     - +4.6
+     - +27.8 / +8.6
+     -
+   * - final database
+     - +0.1
+     - +29.0 / +8.6
+     -
 
 Run repair-1ghz-b
 -----------------
@@ -283,6 +306,110 @@ route repair's cells were legalized without the fallback, at most 20.6 and
                     fast   220.7       0.0    10.1     0.0
 
 Round 2 left no overflow (793,518 of 1,992,353 tracks) and legalized its
-cells within 18.6 um. The run stopped at the end of the global route stage,
-which was as far as it had been asked to go; detailed routing and the rest
-of the flow remain.
+cells within 18.6 um. The run stopped at the end of the global route stage
+and later went on from there on the same folder. The detailed route
+converged in 14 iterations with no antenna net:
+
+::
+
+    violations  31304  9751  8257  989  168  52  39  38  37  37  19  19  5  2  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's own timing)
+     - setup WNS (ps)
+     - hold SS / FF (ps)
+   * - func ECO (129 cells)
+     - +6.5
+     - +28.8 / +10.0
+   * - shift ECO (3 cells) and whole route
+     - +99.8 (shift mode)
+     - +27.9 / +8.3
+   * - slew ECO (8 buffers on 3 nets) and whole route
+     - +8.4
+     - +29.1 / +8.7
+   * - threshold swap (nothing to swap), final database
+     - +8.4
+     - +29.1 / +8.7
+
+First sign-off of both grades
+-----------------------------
+
+The views of each final database were committed and ``make signoff
+SIGNOFF_ARGS=--record`` was run on each folder. Both ended SIGNOFF FAIL on
+the clocks check alone, with 29 checks passing and every own check that
+ran passing:
+
+::
+
+    900 MHz  fail slew/func/TT: 68.635 ps (at most 60), u_corrector.u_bias0.g_entry[128].value_q[3]$_DFF_P_/CLK; 3 of 9532 pins over
+    1.0 GHz  fail port_skew/func/SS/clk_core: 0.054812 ns (at most 0.05), u_fetch_feedthrough.stage1_valid$_SDFF_PN0_/CLK at 0.3281, mean 0.2732; 1 of 978 port registers over
+             (TT 57.3 ps, FF 59.0 ps)
+
+The 900 MHz block passed setup with +4.5 ps at SS and hold with +8.6 ps at
+FF; the 1.0 GHz block +8.4 and +8.7 ps.
+
+- Three flops of one bias-table entry stood in the channel west of SRAM
+  bank 3, and their leaf buffer east of it, next to the entry's clock gate.
+  The routed leaf net went 31 um south on M5, west on M6 and north again
+  round the bank, about 80 um for 20 fF of wire, so the flops saw 77.3 ps
+  at SS and 68.6 ps at TT. The flow times SS and FF only and had no check
+  of the TT clock slew limit. The new clock slew ECO (``flow/clock_slew_eco.tcl``,
+  stage 5_3_clock) moves the leaf buffer of any register clock pin over
+  60 ps at SS to the centre of its sinks, so that the crossing net is the
+  one into the buffer, and routes the block again.
+- The fetch input register ``stage1_valid`` sits on the ungated tree in
+  the north-west corner, whose leaves all stood 56 to 62 ps after the port
+  registers' mean at SS on the flow's extraction. The func ECO's trim had
+  found no leaf within its 20 um reach. The new port clock ECO
+  (``flow/port_clock_eco.tcl``, stage 5_3_port) repeats that trim on the
+  last routed extraction for registers further than 90% of the bound from
+  the mean, within 50 um, and routes again. It moved ``stage1_valid`` to
+  the leaf net of ``stage2_valid`` (-24.4 ps from the mean), 44.5 um away.
+- Both stages pass the block on unchanged where they find nothing, as the
+  slew ECO now does too. On the 1.0 GHz block the clock slew ECO found no
+  pin over 60 ps at SS (41.6 ps the worst at TT), and on the 900 MHz block
+  the port clock ECO found no register further than 50.0 ps (48.3 ps the
+  worst).
+- The clock slew ECO's whole route on the 900 MHz block took setup to
+  -11.2 ps. The threshold swap mended it to +1.1 ps, but the final
+  database read -2.6 ps, and in the first sign-off round the final
+  extraction had read 4.5 ps worse than the swap as well. The swap now also
+  takes paths within 5 ps of failing (``VT_SWAP_SETUP_MARGIN``): 8 cells
+  went one step faster, and the final database read +29.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 900 MHz (flow's own timing)
+     - setup WNS (ps)
+     - hold SS / FF (ps)
+     - worst register clock pin at SS (ps)
+   * - slew ECO, as signed off first
+     - -5.0
+     - +27.0 / +8.6
+     - 77.3
+   * - clock slew ECO, 2 leaf buffers moved, whole route in 43.1 min
+     - -11.2
+     - +28.0 / +8.9
+     - under 60
+   * - threshold swap with the 5 ps margin, 8 cells
+     - +29.5
+     - +28.3 / +8.9
+     -
+   * - final database
+     - +29.5
+     - +30.8 / +8.9
+     -
+
+The bias entries' flops that stand on both sides of bank 3 are a placement
+result of this netlist, and the second moved leaf buffer (of entry 196,
+61.9 ps at SS) had sinks on both sides of the bank; the ECO mends the
+symptom, and the placement was not changed.
+
+.. image:: repair_900b_routed.png
+   :width: 600
+
+The picture is run repair-900b's final database, drawn from its DEF by
+``flow/picture.py``.

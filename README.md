@@ -12,46 +12,43 @@ SRAM macros and `BIAS_DEPTH` = 320, built in two speed grades from the same
 RTL and outline: 900 MHz (1,111 ps) at SS, release 1.0, and 1.0 GHz
 (1,000 ps) at SS, release 1.1. Both releases carry the RTL of 2ef398c. The
 RTL here carries a repair of the handshake between `pclk` and `clk_core`
-(179cb72), and its layout has not been signed off in either grade.
+(179cb72), and its 900 MHz layout is signed off (run repair-900b); no
+release carries it yet.
 
-![Routed block, BIAS_DEPTH 320](runs/signoff_320e_routed.png)
+![Routed block of the repaired RTL, 900 MHz](runs/repair_900b_routed.png)
 
-The picture is the routed and filled block of run signoff-320e, whose GDS
-release-1.0 rebuilt with the same checksum (macros in
-the west and east columns, the fetch feedthrough band along the north edge).
+The picture is the routed and filled 900 MHz block of run repair-900b
+(macros in the west and east columns, the fetch feedthrough band along the
+north edge).
 
 **Status.**
 
-- **Repaired RTL (179cb72), not signed off.** The handshake repair mends
-  three faults seen at the ports: a `COMMAND` taken during the sweep held
-  later `CONTROL` writes back until the sweep ended, the first `STATUS` or
-  `TRAIN_COUNT` read after `presetn` returned the snapshot from before the
-  reset, and a `presetn` pulse shorter than a `pclk` period could make the
-  core take a `COMMAND` word twice. The interface states the repaired
-  behaviour. Sign-off's bench (16 of 16, with the new cases), coverage
-  (505 of 505 lines, 249 of 249 branches) and mutants (30 of 30, 18 of 20
-  in control) pass on it, as do the handshake run and CI. Both grades were
-  laid out again from it on the released outline and floorplan, at seven
-  threads, and the flow changed on the way: a legalization fallback after
-  the tree, and placement at density 0.65 instead of 0.70. The first 900
-  MHz layout (run repair-900, at 0.70) overflowed in global routing with
-  25% of the tracks held back; with 10% held back it met setup and hold at
-  global route, but its detailed route still had 7,831 violations after
-  eight optimization iterations and was stopped. Placed at 0.65, global
-  routing at 25% left no overflow and met setup (+6.1 ps) after one repair
-  round; that build (run repair-900b) routed with no router violation and
-  no antenna net, and its func ECO left setup at +4.0 ps and hold at +30.6
-  ps (SS) and +10.0 ps (FF) on the flow's own extraction; it was stopped
-  in the shift ECO's whole route, before the GDS and sign-off. The first
-  1.0 GHz layout (run repair-1ghz) was stopped in its global route repair
-  at -712.1 ps. The grade was started again on the present flow (run
-  repair-1ghz-b), which placed the hold cells without the fallback, routed
-  globally with no overflow at 25% held back, and met setup (+39.0 ps) and
-  hold (+29.5 ps SS, +10.1 ps FF) after two global route repair rounds,
-  with no overflow; it was stopped there. Every sign-off check of both
-  grades stands in `signoff/pending` until a layout of this RTL passes,
-  and the committed views and recorded figures are still those of the
-  releases. The record is "Handshake repair" in `runs/`.
+- **Repaired RTL (179cb72), 900 MHz, SIGNOFF PASS (run repair-900b).**
+  The handshake repair mends three faults seen at the ports: a `COMMAND`
+  taken during the sweep held later `CONTROL` writes back until the sweep
+  ended, the first `STATUS` or `TRAIN_COUNT` read after `presetn` returned
+  the snapshot from before the reset, and a `presetn` pulse shorter than a
+  `pclk` period could make the core take a `COMMAND` word twice. The
+  interface states the repaired behaviour. The block was laid out again on
+  the released outline and floorplan at seven threads, with placement at
+  density 0.65 (at 0.70 global routing overflowed, and with fewer tracks
+  held back the detailed route did not converge, run repair-900) and three
+  new ECO stages after the routes: a clock slew ECO,
+  a port clock ECO and a 5 ps setup margin in the threshold swap. The first
+  sign-off of the routed block failed clock slew at TT on three flops
+  (68.6 ps against 60), which the clock slew ECO mended. On the final
+  database at 5e5641b, `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF
+  PASS with 30 checks passing and 4 not applicable (frozen, antenna,
+  levels, and record, whose rows it wrote), and every own check passed:
+  scan shift through 8 chains and its reset case, four-state, handshake,
+  backend reports, record, power report and model test. The views and the
+  recorded rows were committed from that run (5e5641b, dee2ada).
+- **Repaired RTL, 1.0 GHz (run repair-1ghz-b), not signed off.** Its
+  first sign-off failed port skew on one fetch register (54.8 ps at SS
+  against 50); the port clock ECO moved that register's clock pin, and the
+  sign-off of the new database had not ended when this was written. The
+  grade's check stands in `signoff/pending`. The record is "Handshake
+  repair" in `runs/`.
 - **900 MHz, release 1.0, commit 9dfb281, SIGNOFF PASS (run release-1.0).**
   From a clean clone of 9dfb281 and an empty build folder, `make signoff`
   built the block to GDS and the hand-off views, ended SIGNOFF PASS with 31
@@ -91,25 +88,41 @@ The released RTL is 2ef398c (see RTL freeze).
 
 ## Targets against measured results
 
-### Repaired RTL (179cb72)
+### Repaired RTL (179cb72), 900 MHz
 
-Function targets are measured on the repaired RTL; layout targets are
-those of run repair-900b as far as it went. Nothing here is signed off.
+Function targets are measured on the repaired RTL. Layout and sign-off
+figures are those of the final database of run repair-900b, signed off at
+5e5641b.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | at least 999.5 branches per 1,000 cycles | 1000 | clean-clone CI at 4fd0731 (sign-off's bench) |
-| fetch bus latency | exactly 2 cycles | 2 | clean-clone CI at 4fd0731 |
-| retire to update record, empty queue | at most 9 cycles | 7 | clean-clone CI at 4fd0731 |
-| coverage | 90% lines and branches | 100% lines, 100% branches | clean-clone CI at 4fd0731 |
-| mutants | 85% of 30, 70% of 20 in control | 100% of all, 90% of control | clean-clone CI at 4fd0731 |
-| handshake faults | one invalidate per `COMMAND` word; no word taken twice | 12 of 12 `presetn` phases with a late request synchronizer; 22 completed `COMMAND` writes around short core resets, each executed once | clean-clone CI at 4fd0731 (`tests/handshake`) |
-| global route overflow | none | 0, with 25% of the tracks held back and placement at 0.65 (502 gcells at 0.70) | repair-900b (repair-900) |
-| setup and hold at global route (flow's own) | slack at least 0 | setup +6.1 ps, hold +1.3 ps SS, -40.3 ps FF on one endpoint; 1.0 GHz: +39.0 ps, +29.5 ps SS, +10.1 ps FF | repair-900b, repair-1ghz-b |
-| setup and hold after the func ECO (flow's own extraction) | slack at least 0 | setup +4.0 ps, hold +30.6 ps SS, +10.0 ps FF | repair-900b |
-| detailed route | no marker | 0 router violations after 12 iterations, 0 antenna nets (first route; the ECO routes not reached) | repair-900b |
-| every sign-off figure | as for the releases | not measured: no GDS of this RTL | |
+| throughput | at least 999.5 branches per 1,000 cycles | 1000 | repair-900b, 5e5641b (sign-off's bench) |
+| fetch bus latency | exactly 2 cycles | 2 | repair-900b, 5e5641b |
+| retire to update record, empty queue | at most 9 cycles | 7 | repair-900b, 5e5641b |
+| coverage | 90% lines and branches | 100% lines, 100% branches (sign-off) | repair-900b, 5e5641b |
+| mutants | 85% of 30, 70% of 20 in control | 100% of all, 90% of control (sign-off) | repair-900b, 5e5641b |
+| handshake faults | one invalidate per `COMMAND` word; no word taken twice | 12 of 12 `presetn` phases with a late request synchronizer; 22 completed `COMMAND` writes around short core resets, each executed once | repair-900b, 5e5641b (`tests/handshake`) |
+| setup at SS, 5% OCV, 33 ps uncertainty (sign-off) | slack at least 0 | +29.5 ps func, +91.9 ps shift | repair-900b, 5e5641b |
+| hold at SS, TT and FF (sign-off) | slack at least 0; 5 ps at FF kept for the top | +27.8, +18.8, +8.9 ps (both modes) | repair-900b, 5e5641b |
+| global route overflow | none | 0, with 25% of the tracks held back and placement at 0.65 (502 gcells at 0.70, run repair-900) | repair-900b |
+| detailed route | no marker | 0 router violations, 0 antenna nets (first route and the shift, slew and clock slew ECO routes) | repair-900b |
+| cells as placed | about 47,000 | 48,054 (sign-off) | repair-900b, 5e5641b |
+| die area | at most 15,190 um2 | 15,189 um2, the released outline (sign-off) | repair-900b, 5e5641b |
+| core utilization, final | at most 70% (plan) | 69.4% (sign-off) | repair-900b, 5e5641b |
+| static IR drop | 2% per rail | 1.26% (8.8 mV, sign-off) | repair-900b, 5e5641b |
 | power layers (Floorplan) | signals on M1 to M7, power on M8 and M9 | missed: the grid of the releases, with M7 straps over the loop ways | repair-900b |
+| clock slew | at most 60 ps at TT | 48.9 ps (sign-off; 68.6 ps before the clock slew ECO) | repair-900b, 5e5641b |
+| port register skew | at most 55.55 ps | 45.9 ps SS, 49.6 ps TT, 50.1 ps FF (sign-off) | repair-900b, 5e5641b |
+| slew | at most 320 ps | 278.2 ps worst, at SS (sign-off) | repair-900b, 5e5641b |
+| Vt mix after closure | SLVT at most 28%, RVT at least 30% | SLVT 1.4%, LVT 15.4%, RVT 83.2% of 48,054 cells (`make backend_reports`, view) | repair-900b, 5e5641b |
+| power at 900 MHz, workload | none set | 59.7 mW (sign-off, typical) | repair-900b, 5e5641b |
+| scan shift, final netlist | every chain returns its pattern, resets held inactive | 8 of 8, no reset seen during shift | repair-900b, 5e5641b |
+| hand-off views | equal to a new build | 9 of 9 rebuilt items pass, the committed views against the ones built from the signed-off database (sign-off's rebuilt) | repair-900b, 5e5641b |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable (record among them, as it wrote its rows) | repair-900b, 5e5641b |
+
+### Repaired RTL (179cb72), 1.0 GHz
+
+Figures of run repair-1ghz-b are filled in once its sign-off has ended.
 
 ### 900 MHz, release 1.0
 
@@ -262,8 +275,12 @@ different counts were not compared.
 ## Rebuilding from a clean checkout
 
 At the head of the repository `make signoff` and `make signoff GRADE=1ghz`
-build the repaired RTL with the present flow; neither has been signed off
-(see Status). The releases build from their commits:
+build the repaired RTL with the present flow. Run repair-900b signed the
+900 MHz block off on a build folder that went through the flow's changes
+stage by stage, each stage run again where its inputs changed; a build of
+the head from an empty folder was not run, so its total time was not
+measured. At seven threads each whole route took 43 to 48 minutes. The
+releases build from their commits:
 
     git clone <repository> rambutan-scl && cd rambutan-scl
     git checkout 50ad915                      # release 1.1; both grades build from it
@@ -322,11 +339,19 @@ that one wrote the same output.
 
 Open for the repaired RTL, and why:
 
-- Neither grade's layout of it is signed off, and every sign-off check of
-  both stands in `signoff/pending`. The flow at density 0.65 has carried
-  the 900 MHz block through detailed routing and the func ECO (run
-  repair-900b); its shift and slew ECOs, threshold swap, GDS, views and
-  sign-off, and the 1.0 GHz grade beyond its global route, are the next runs.
+- The 1.0 GHz layout is not signed off yet (see Status), and no release
+  carries the repaired RTL. `signoff run --release` was not run on either
+  grade's layout of it.
+- The flow routes the whole block four times in the 900 MHz grade (first
+  route, shift, slew and clock slew ECOs) and four in the 1.0 GHz grade
+  (first route, shift, slew and port clock ECOs), about 43 minutes each at
+  seven threads, and each whole route moves setup by several ps (from -5.0
+  to -11.2 ps in the 900 MHz clock slew ECO). Routing
+  only the touched nets was not tried again after its earlier stops on
+  pins without an access point.
+- Bias-table entries whose flops stand on both sides of SRAM bank 3 are a
+  placement result; the clock slew ECO mends their clock slew after the
+  route, and the placement was not changed.
 - The legalization fallback after the tree searches up to 60 um. In run
   repair-1ghz it put repair cells up to 60.4 um from their pins, and a fetch
   input path then read -712.1 ps through two hold buffers. At density 0.65

@@ -230,21 +230,24 @@ that rests on the SRAMs' typical-only Liberty is an estimate.
      - clean clone of ab3bde2 (RTL 179cb72) with ``PLACE_DENSITY=0.65`` and
        ``ROUTING_ADJUSTMENT=0.25`` on make's command line, empty build
        folder, 900 MHz, 7 threads; from detailed route on at 3c5d1c5, which
-       holds those values
-     - func ECO; stopped in the shift ECO's whole route
-     - +4.0 (func ECO)
+       holds those values; from the shift ECO on at the commits of its
+       record, last 5e5641b
+     - GDS, views, ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS
+       (the first round failed clock slew at TT, 68.6 ps)
+     - +29.5 (sign-off, func)
      - 0
-     - +30.6 (SS), +10.0 (FF) (func ECO)
+     - +27.8 (SS), +8.9 (FF) (sign-off)
      - 0 at 25% held back
-     - 0 router violations, 0 antenna nets (first route)
-     - 9,798 (func ECO)
+     - 0 router violations, 0 antenna nets (four routes); sign-off DRC 0
+     - 9,798 (final database)
    * - `repair-1ghz-b <handshake_repair.rst>`_
      - 3c5d1c5 (RTL 179cb72), 1.0 GHz grade, placement at density 0.65,
        7 threads, empty build folder
-     - global route and its repair; stopped there
-     - +39.0 (global route)
+     - GDS, views, ``make signoff GRADE=1ghz SIGNOFF_ARGS=--record``
+       (the first round failed port skew, 54.8 ps at SS against 50)
+     - +10.8 (final database, flow's own)
      - 0
-     - +29.5 (SS), +10.1 (FF) (global route)
+     - +28.5 (SS), +8.1 (FF) (final database, flow's own)
      - 0 at 25% held back
-     - not reached
-     - 9,833
+     - 0 router violations, 0 antenna nets (four routes)
+     - 9,847 (final database)

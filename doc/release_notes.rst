@@ -5,8 +5,10 @@ After release 1.1: handshake repair (not released)
 --------------------------------------------------
 
 The RTL after release 1.1 repairs the handshake between ``pclk`` and
-``clk_core`` (179cb72). No release carries it yet: neither grade's layout of
-it has been signed off, and releases 1.0 and 1.1 keep the RTL of 2ef398c.
+``clk_core`` (179cb72). No release carries it yet, and releases 1.0 and 1.1
+keep the RTL of 2ef398c. Its 900 MHz layout is signed off (run
+repair-900b, SIGNOFF PASS at 5e5641b), and its views are committed in
+``views``.
 Behaviour at the ports changes as follows, and the Rambutan-SCL interface
 gives the bounds in ``pclk`` cycles.
 
@@ -24,9 +26,47 @@ gives the bounds in ``pclk`` cycles.
   handshake no longer lets the core take the word twice, which gave a
   second invalidate.
 
-The flow gained a legalization fallback after the tree, places at density
-0.65 instead of 0.70, and runs at seven threads. The runs are in "Handshake
-repair" in ``runs/``.
+The flow changed as follows, and runs at seven threads.
+
+- Placement at density 0.65 instead of 0.70, and a legalization fallback
+  after the tree.
+- A clock slew ECO after the slew ECO moves the leaf buffer of any register
+  clock pin over 60 ps at SS to the centre of its sinks, and routes again.
+- A port clock ECO after it moves any port register further than 90% of
+  the port skew bound from the mean to a nearer leaf, and routes again.
+- The threshold swap also takes paths within 5 ps of failing.
+- Each ECO stage that finds nothing to mend passes the routed block on
+  unchanged, without a whole route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - 900 MHz, repaired RTL
+     - 900 MHz, release 1.0
+   * - setup at SS, func / shift
+     - +29.5 / +91.9 ps
+     - +17.4 / +43.9 ps
+   * - hold at SS / TT / FF
+     - +27.8 / +18.8 / +8.9 ps
+     - +30.0 / +19.8 / +8.4 ps
+   * - clock slew at TT
+     - 48.9 ps
+     - 30.6 ps
+   * - port register skew, SS / TT / FF
+     - 45.9 / 49.6 / 50.1 ps (limit 55.55)
+     - 34.9 / 37.9 / 38.6 ps
+   * - slew, worst
+     - 278.2 ps
+     - 275.3 ps
+   * - cells as placed, utilization
+     - 48,054, 69.4%
+     - 47,821, 69.0%
+   * - power at TT, IR drop
+     - 59.7 mW, 1.26%
+     - 59.5 mW, 1.26%
+
+The runs are in "Handshake repair" in ``runs/``.
 
 Release 1.1
 -----------

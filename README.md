@@ -12,8 +12,8 @@ SRAM macros and `BIAS_DEPTH` = 320, built in two speed grades from the same
 RTL and outline: 900 MHz (1,111 ps) at SS, release 1.0, and 1.0 GHz
 (1,000 ps) at SS, release 1.1. Both releases carry the RTL of 2ef398c. The
 RTL here carries a repair of the handshake between `pclk` and `clk_core`
-(179cb72), and its 900 MHz layout is signed off (run repair-900b); no
-release carries it yet.
+(179cb72), and its layouts are signed off in both grades (runs
+repair-900b and repair-1ghz-b); no release carries it yet.
 
 ![Routed block of the repaired RTL, 900 MHz](runs/repair_900b_routed.png)
 
@@ -43,12 +43,18 @@ north edge).
   scan shift through 8 chains and its reset case, four-state, handshake,
   backend reports, record, power report and model test. The views and the
   recorded rows were committed from that run (5e5641b, dee2ada).
-- **Repaired RTL, 1.0 GHz (run repair-1ghz-b), not signed off.** Its
-  first sign-off failed port skew on one fetch register (54.8 ps at SS
-  against 50); the port clock ECO moved that register's clock pin, and the
-  sign-off of the new database had not ended when this was written. The
-  grade's check stands in `signoff/pending`. The record is "Handshake
-  repair" in `runs/`.
+- **Repaired RTL, 1.0 GHz, SIGNOFF PASS (run repair-1ghz-b).** The
+  grade's first sign-off failed port skew on one fetch register (54.8 ps
+  at SS against 50), and the port clock ECO moved that register's clock pin
+  to a leaf nearer the mean. On the new final database at 5309285, `make
+  signoff GRADE=1ghz SIGNOFF_ARGS=--record` ended SIGNOFF PASS with 30
+  checks passing and 4 not applicable, and every own check passed. The
+  views and recorded rows were committed from that run (5309285, 42374f9).
+- **Release runs.** `signoff run signoff/rambutan_scl.toml --release` on
+  run repair-900b's build at dee2ada passed with 31 checks and its 7 faults
+  caught. Neither grade of the repaired RTL was built from an empty folder
+  at one commit, as releases 1.0 and 1.1 were, so no release is tagged
+  yet. The record is "Handshake repair" in `runs/`.
 - **900 MHz, release 1.0, commit 9dfb281, SIGNOFF PASS (run release-1.0).**
   From a clean clone of 9dfb281 and an empty build folder, `make signoff`
   built the block to GDS and the hand-off views, ended SIGNOFF PASS with 31
@@ -122,7 +128,29 @@ figures are those of the final database of run repair-900b, signed off at
 
 ### Repaired RTL (179cb72), 1.0 GHz
 
-Figures of run repair-1ghz-b are filled in once its sign-off has ended.
+Figures of the final database of run repair-1ghz-b, signed off at
+5309285. The bench, coverage, mutant and handshake figures are those of
+the 900 MHz table, since both grades build from the same RTL.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| setup at SS, 5% OCV, 33 ps uncertainty (sign-off) | slack at least 0 | +10.8 ps func, +103.2 ps shift | repair-1ghz-b, 5309285 |
+| hold at SS, TT and FF (sign-off) | slack at least 0; goal +5 ps | +28.5, +16.8, +8.1 ps (both modes) | repair-1ghz-b, 5309285 |
+| global route overflow | none | 0, with 25% of the tracks held back | repair-1ghz-b |
+| detailed route | no marker | 0 router violations, 0 antenna nets (first route and the shift, slew and port clock ECO routes) | repair-1ghz-b |
+| cells as placed | ceiling 94,000 | 48,819 (sign-off) | repair-1ghz-b, 5309285 |
+| die area, outline | the released outline | 15,189 um2, same macros and pins (sign-off; LEF view unchanged) | repair-1ghz-b, 5309285 |
+| core utilization, final | at most 70% (plan) | 69.8% (sign-off) | repair-1ghz-b, 5309285 |
+| static IR drop | 2% per rail, macros at 4.44 mW | 1.40% (9.8 mV, sign-off) | repair-1ghz-b, 5309285 |
+| power layers (Floorplan) | signals on M1 to M7, power on M8 and M9 | missed, as at 900 MHz: M7 straps over the four loop ways | repair-1ghz-b |
+| clock slew | at most 60 ps at TT | 41.7 ps (sign-off) | repair-1ghz-b, 5309285 |
+| port register skew | at most 50 ps | 26.6 ps SS, 30.6 ps TT, 32.8 ps FF (sign-off; 54.8 ps SS before the port clock ECO) | repair-1ghz-b, 5309285 |
+| slew | at most 320 ps | 309.0 ps worst, at SS (sign-off) | repair-1ghz-b, 5309285 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 11.7%, LVT 9.0%, RVT 79.3% of 48,819 cells (`make backend_reports`, view) | repair-1ghz-b, 5309285 |
+| power at 1.0 GHz, workload | reported | 68.1 mW at TT, leakage 0.22 mW (sign-off) | repair-1ghz-b, 5309285 |
+| scan shift, final netlist | every chain returns its pattern | 8 of 8 | repair-1ghz-b, 5309285 |
+| hand-off views | equal to a new build | 9 of 9 rebuilt items pass (sign-off's rebuilt) | repair-1ghz-b, 5309285 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable (record among them, as it wrote its rows) | repair-1ghz-b, 5309285 |
 
 ### 900 MHz, release 1.0
 
@@ -275,8 +303,9 @@ different counts were not compared.
 ## Rebuilding from a clean checkout
 
 At the head of the repository `make signoff` and `make signoff GRADE=1ghz`
-build the repaired RTL with the present flow. Run repair-900b signed the
-900 MHz block off on a build folder that went through the flow's changes
+build the repaired RTL with the present flow. Runs repair-900b and
+repair-1ghz-b signed the grades off on build folders that went through the
+flow's changes
 stage by stage, each stage run again where its inputs changed; a build of
 the head from an empty folder was not run, so its total time was not
 measured. At seven threads each whole route took 43 to 48 minutes. The
@@ -339,9 +368,10 @@ that one wrote the same output.
 
 Open for the repaired RTL, and why:
 
-- The 1.0 GHz layout is not signed off yet (see Status), and no release
-  carries the repaired RTL. `signoff run --release` was not run on either
-  grade's layout of it.
+- No release carries the repaired RTL: neither grade was built from an
+  empty folder at one commit (see Status).
+- The slew margin of the 1.0 GHz block is thin: 309.0 ps against 320 ps
+  at SS, on a buffer input that the slew ECO added.
 - The flow routes the whole block four times in the 900 MHz grade (first
   route, shift, slew and clock slew ECOs) and four in the 1.0 GHz grade
   (first route, shift, slew and port clock ECOs), about 43 minutes each at

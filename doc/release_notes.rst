@@ -6,9 +6,9 @@ After release 1.1: handshake repair (not released)
 
 The RTL after release 1.1 repairs the handshake between ``pclk`` and
 ``clk_core`` (179cb72). No release carries it yet, and releases 1.0 and 1.1
-keep the RTL of 2ef398c. Its 900 MHz layout is signed off (run
-repair-900b, SIGNOFF PASS at 5e5641b), and its views are committed in
-``views``.
+keep the RTL of 2ef398c. Its layouts are signed off in both grades (runs
+repair-900b at 5e5641b and repair-1ghz-b at 5309285), and their views are
+committed in ``views`` and ``views/1ghz``.
 Behaviour at the ports changes as follows, and the Rambutan-SCL interface
 gives the bounds in ``pclk`` cycles.
 
@@ -44,27 +44,43 @@ The flow changed as follows, and runs at seven threads.
    * - figure (sign-off)
      - 900 MHz, repaired RTL
      - 900 MHz, release 1.0
+     - 1.0 GHz, repaired RTL
+     - 1.0 GHz, release 1.1
    * - setup at SS, func / shift
      - +29.5 / +91.9 ps
      - +17.4 / +43.9 ps
+     - +10.8 / +103.2 ps
+     - +17.3 / +145.3 ps
    * - hold at SS / TT / FF
      - +27.8 / +18.8 / +8.9 ps
      - +30.0 / +19.8 / +8.4 ps
+     - +28.5 / +16.8 / +8.1 ps
+     - +26.7 / +16.7 / +8.3 ps
    * - clock slew at TT
      - 48.9 ps
+     - 30.6 ps
+     - 41.7 ps
      - 30.6 ps
    * - port register skew, SS / TT / FF
      - 45.9 / 49.6 / 50.1 ps (limit 55.55)
      - 34.9 / 37.9 / 38.6 ps
+     - 26.6 / 30.6 / 32.8 ps (limit 50)
+     - 25.0 / 19.4 / 20.1 ps
    * - slew, worst
      - 278.2 ps
      - 275.3 ps
+     - 309.0 ps
+     - 259.8 ps
    * - cells as placed, utilization
      - 48,054, 69.4%
      - 47,821, 69.0%
+     - 48,819, 69.8%
+     - 48,053, 68.8%
    * - power at TT, IR drop
      - 59.7 mW, 1.26%
      - 59.5 mW, 1.26%
+     - 68.1 mW, 1.40%
+     - 67.2 mW, 1.40%
 
 The runs are in "Handshake repair" in ``runs/``.
 

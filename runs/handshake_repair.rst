@@ -413,3 +413,57 @@ symptom, and the placement was not changed.
 
 The picture is run repair-900b's final database, drawn from its DEF by
 ``flow/picture.py``.
+
+Final sign-off
+--------------
+
+After the new stages, the views of each final database were committed and
+``make signoff SIGNOFF_ARGS=--record`` (with ``GRADE=1ghz`` for the second
+grade) was run on each folder. Both ended SIGNOFF PASS with every own check
+passing, and the recorded rows were committed (dee2ada, 42374f9).
+
+::
+
+    SIGNOFF PASS rambutan_scl: 30 passed; not applicable: frozen, antenna, levels, record (5e5641b)
+    SIGNOFF PASS rambutan_scl_1ghz: 30 passed; not applicable: frozen, antenna, levels, record (5309285)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - 900 MHz
+     - 1.0 GHz
+   * - setup at SS, func / shift (ps)
+     - +29.5 / +91.9
+     - +10.8 / +103.2
+   * - hold at SS / TT / FF (ps)
+     - +27.8 / +18.8 / +8.9
+     - +28.5 / +16.8 / +8.1
+   * - clock slew at TT (ps)
+     - 48.9
+     - 41.7
+   * - port register skew, SS / TT / FF (ps)
+     - 45.9 / 49.6 / 50.1 (bound 55.55)
+     - 26.6 / 30.6 / 32.8 (bound 50)
+   * - slew, worst (ps)
+     - 278.2
+     - 309.0
+   * - cells as placed, utilization
+     - 48,054, 69.4%
+     - 48,819, 69.8%
+   * - power at TT, IR drop
+     - 59.7 mW, 1.26%
+     - 68.1 mW, 1.40%
+
+``signoff run signoff/rambutan_scl.toml --release`` on the 900 MHz build at
+dee2ada then passed:
+
+::
+
+    PASS  faults       7 of 7 items passed, 649 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rambutan_scl: 31 passed; not applicable: frozen, antenna, levels
+
+Both folders went through the flow's changes stage by stage, so neither
+layout was built from an empty folder at the commit that signed it off, and
+no release is tagged.

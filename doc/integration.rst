@@ -9,23 +9,21 @@ cover what the core's top must provide and what it can expect.
 
 The handshake repair (RTL 179cb72, record "Handshake repair") changed
 ``cdc_handshake`` and ``apb_regs``, and both grades were laid out again from
-clean clones of 179cb72, with the flow as it changed up to 0df9acd, in runs
-repair-900 (900 MHz) and repair-1ghz (1.0 GHz). Figures that name one of these runs, or one that
-followed them, were taken on the new layout.
+clean clones of 179cb72. Runs repair-900 (900 MHz) and repair-1ghz (1.0 GHz)
+were stopped in routing. Runs repair-900b and repair-1ghz-b followed on the
+flow that places at density 0.65 (commit 3c5d1c5), and their final databases
+were built with the flow of ec58d0e, which adds the clock slew and port clock
+ECOs. Run repair-900b reached SIGNOFF PASS, and every own check of ``make
+signoff`` passed. Figures that name one of these runs were taken on the new
+layout.
 
-Neither run reached sign-off. Run repair-1ghz was stopped in its global
-route repair and repair-900 in detailed routing. Runs repair-900b and
-repair-1ghz-b followed on the flow that places at density 0.65 (commit
-3c5d1c5), and had not reached the GDS when these notes were last revised.
-The timing, clock, power, scan simulation and model test figures therefore
-still name the runs of releases 1.0 and 1.1, which were made from RTL
-2ef398c before the repair: signoff-320e and release-1.0 at 900 MHz (records
-"Repeatable build and views at BIAS_DEPTH 320" and "Release 1.0"), and
-grade-1ghz-1 at 1.0 GHz (record "1.0 GHz grade"). Those figures were not
-measured on the new layout, and the repaired block is not signed off until
-its own runs pass. Figures that name run close-320 (recorded in "Closure
-pass at BIAS_DEPTH 320") were taken on an earlier database still, with
-another clock tree, and have not been measured again.
+The sign-off of repair-1ghz-b had not ended when these notes were last
+revised. The timing, clock and model test figures of the 1.0 GHz grade
+therefore still name run grade-1ghz-1 of release 1.1 (record "1.0 GHz
+grade"), which was made from RTL 2ef398c before the repair, and were not
+measured on the new layout. Figures that name run close-320 (recorded in
+"Closure pass at BIAS_DEPTH 320") were taken on a database before release
+1.0, with another clock tree, and have not been measured again.
 
 Outline and pins
 ----------------
@@ -107,11 +105,10 @@ The die is 154.548 x 98.280 um with a 2.16 um margin around a core of
 The layers and sides come from ``flow/config.mk`` (``PIN_LAYERS_*``,
 ``PIN_DEPTH``) and the PINS section of ``flow/floorplan.tcl``. The table
 was taken with ``flow/pin_map.tcl`` (``PIN_MAP_DEF=... make tcl
-TCL=flow/pin_map.tcl``) from a DEF of the global-routed database of run
-repair-900, and agrees with those settings. Pins are placed only by the
-floorplan stage, so routing does not move them. The database of repair-1ghz
-after its clock tree gave the same table, as did the routed DEF of
-signoff-320e.
+TCL=flow/pin_map.tcl``) from the final DEF of run repair-900b, and agrees
+with those settings. Pins are placed only by the floorplan stage, so routing
+does not move them. The final DEF of repair-1ghz-b gave the same table, as
+did the routed DEF of signoff-320e.
 
 Port budgets
 ------------
@@ -137,42 +134,42 @@ earlier than that arrival.
      - ``clk_core``
      - 450 ps input
      - 4,000 ps
-     - 126.5 / 11.6
+     - 99.8 / 14.6
    * - ``fetch_out_*``
      - ``clk_core``
      - 500 ps output
      - 4,000 ps
-     - 93.7 / 50.8
+     - 73.7 / 60.6
    * - ``retire0_*``, ``retire1_*``
      - ``clk_core``
      - 560 ps input
      - 4,000 ps
-     - 71.8 / 10.3
+     - 34.7 / 10.1
    * - ``retire_ready``
      - ``clk_core``
      - 500 ps output
      - 4,000 ps
-     - 154.0 / 112.2
+     - 107.4 / 100.0
    * - ``update_valid``, ``update_record``
      - ``clk_core``
      - 600 ps output
      - 4,000 ps
-     - 54.5 / 50.9
+     - 57.1 / 62.9
    * - ``apb_*``
      - ``pclk``
      - 2,000 ps (40% of 5 ns)
      - 4,000 ps (40% of 10 ns)
-     - 308.7 / 17.9
+     - 213.7 / 21.6
    * - ``scan_in``
      - ``clk_core``
      - 444 ps (40% of 1,111 ps)
      - 4,000 ps
-     - 187.8 / 10.6
+     - 168.1 / 16.4
    * - ``scan_out``
      - ``clk_core``
      - 444 ps
      - 4,000 ps
-     - 286.7 / 84.8
+     - 185.8 / 84.0
    * - ``scan_en``, ``test_mode``
      - ``clk_core``
      - 444 ps, held at 0
@@ -184,15 +181,13 @@ earlier than that arrival.
      - asynchronous
      -
 
-The slacks are the worst over each group's paths in run signoff-320e, from
+The slacks are the worst over each group's paths in run repair-900b, from
 the timing record (``make record``, ``ports_func_SS.rpt`` and
 ``ports_func_FF.rpt``) on sign-off's own extraction. The APB group holds a
 flow-through from ``apb_paddr`` to ``apb_pslverr``, because the response is
 decoded from the inputs in the access cycle, so 40% outside on each side
 leaves the block 20% of the ``pclk`` period. In ``shift`` that path kept
-1,309 ps at SS (sign-off), and the hold slacks are those of ``func``. These
-slacks were taken before the handshake repair and have not been measured
-on the new layout.
+1,214 ps at SS (sign-off), and the hold slacks are those of ``func``.
 
 Clock
 -----
@@ -211,46 +206,46 @@ show how the port registers spread around it.
 .. list-table::
    :header-rows: 1
 
-   * - ``clk_core`` arrival (ps), run signoff-320e, before the repair
+   * - ``clk_core`` arrival (ps), run repair-900b
      - SS
      - TT
      - FF
    * - mean over the registers (sign-off, midway between early and late)
-     - 313.4
-     - 230.9
-     - 185.2
+     - 305.7
+     - 224.5
+     - 179.5
    * - ``pclk``, mean over the registers (sign-off)
-     - 147.4
-     - 105.8
-     - 83.0
+     - 150.0
+     - 107.3
+     - 84.0
    * - input port registers, min / mean / max
-     - 315.6 / 340.2 / 371.4
-     - 229.4 / 250.7 / 286.4
-     - 181.9 / 201.3 / 238.3
+     - 309.0 / 325.4 / 374.6
+     - 225.3 / 238.9 / 291.5
+     - 178.9 / 190.9 / 243.9
    * - output port registers, min / mean / max
-     - 317.0 / 327.2 / 371.8
-     - 230.4 / 239.1 / 286.8
-     - 182.9 / 190.6 / 238.7
+     - 319.6 / 328.1 / 374.9
+     - 234.4 / 241.3 / 291.9
+     - 186.8 / 193.0 / 244.3
    * - scan port registers, min / mean / max
-     - 327.7 / 341.5 / 360.5
-     - 239.3 / 251.7 / 265.2
-     - 190.7 / 201.8 / 214.2
+     - 313.5 / 334.9 / 375.4
+     - 228.8 / 247.6 / 292.3
+     - 181.7 / 199.1 / 244.8
    * - SRAM clock pins, mean
-     - 295.4
-     - 218.0
-     - 175.6
+     - 298.7
+     - 220.5
+     - 177.8
    * - SRAM lead on the mean of all registers
-     - 43.7
-     - 31.1
-     - 23.7
+     - 32.5
+     - 22.0
+     - 15.5
    * - all ``clk_core`` registers, mean and spread
-     - 339.1, 117.9
-     - 249.1, 99.0
-     - 199.3, 91.0
+     - 331.2, 197.0
+     - 242.4, 135.0
+     - 193.3, 101.0
    * - port register skew (sign-off, limit 55.55)
-     - 34.9
-     - 37.9
-     - 38.6
+     - 45.9
+     - 49.6
+     - 50.1
 
 Only the first two rows are sign-off's. The rest come from the project's
 clock report on the final database with its extracted parasitics, which
@@ -307,17 +302,18 @@ Test
   ``scan_out`` leaves 4,000 ps outside.
 - Only the shift itself is constrained and simulated. Capture, with
   ``test_mode`` high and ``scan_en`` low, has no SDC mode and is not timed.
-- Through the bypass, the reset paths used all but 43.9 ps of their
-  1,111 ps bound at SS in signoff-320e, the least setup slack of ``shift``
-  there. It has not been measured on the repaired layout.
+- Through the bypass, the reset paths used all but 91.9 ps of their
+  1,111 ps bound at SS in repair-900b, the least setup slack of ``shift``
+  there.
 
 The chains are stitched in the flow, so the RTL drives ``scan_out`` low and
 only the netlist carries them. The repair added two flops (``apb_up`` in
 ``clk_core`` and ``snapshot_fresh`` in ``pclk``), so chains 3 and 4 now
-hold 1,191 flops each, like chains 0 to 2. The table is that of runs
-repair-900, repair-1ghz and repair-1ghz-b, from the chain list of the scan
-stitch (``reports/scan_chains.txt`` in the flow folder), from which
-``make views`` writes ``rambutan_scl_scan.txt``:
+hold 1,191 flops each, like chains 0 to 2. The table is that of the scan
+description (``rambutan_scl_scan.txt``) that ``make views`` wrote from the
+final database of run repair-900b. The chain list of the scan stitch
+(``reports/scan_chains.txt`` in the flow folder) of runs repair-900,
+repair-1ghz and repair-1ghz-b gave the same chains:
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +343,7 @@ reset once in mid-shift.
 .. list-table::
    :header-rows: 1
 
-   * - run on the signoff-320e netlist, before the repair
+   * - run on the repair-900b netlist
      - result
    * - normal shift
      - 8 of 8 chains return their pattern, no reset seen, PASS
@@ -445,10 +441,9 @@ outputs hold the last line while the valid is low.
   band, between two registers of the block, so that wire is timed inside.
 - At the boundary the top has 450 ps from its clock to the west pins and
   500 ps from the east pins to its register, both against the mean arrival.
-  In signoff-320e, before the repair, the block kept 126.5 ps of setup
-  slack behind the west pins and 93.7 ps in front of the east pins at SS,
-  and 11.6 ps and 50.8 ps of hold at FF (timing record on sign-off's
-  extraction).
+  In repair-900b the block kept 99.8 ps of setup slack behind the west
+  pins and 73.7 ps in front of the east pins at SS, and 14.6 ps and 60.6 ps
+  of hold at FF (timing record on sign-off's extraction).
 - The top's path from the instruction cache and the path on to decode each
   end or start at a register of the top, so the block adds no logic to them.
 
@@ -458,21 +453,21 @@ Power
 .. list-table::
    :header-rows: 1
 
-   * - figure, run signoff-320e before the repair (sign-off, typical
-       corner, bench workload at 900 MHz)
+   * - figure, run repair-900b (sign-off, typical corner, bench workload
+       at 900 MHz)
      - value
    * - total power of one instance
-     - 59.5 mW
+     - 59.7 mW
    * - of which macros (4 mW each, no power model)
      - 40.1 mW
    * - clock, sequential, combinational
-     - 6.5, 4.7, 8.2 mW
+     - 6.7, 4.7, 8.2 mW
    * - leakage
      - 0.04 mW
    * - 96 instances
-     - about 5.71 W
+     - about 5.73 W
    * - static IR drop, ``VDD``
-     - 8.83 mV (1.26%), worst at loop way 2, south-east
+     - 8.82 mV (1.26%), worst at loop way 2, south-east
    * - static IR drop, ``VSS``
      - 6.67 mV (0.95%), worst at loop way 3
    * - limit, each rail
@@ -510,10 +505,10 @@ core.
      - 2.151 to 96.129
 
 These match ``PDN_M9_WIDTH``, ``PDN_M9_PITCH`` and ``PDN_M9_OFFSET`` in
-``flow/config.mk`` (0.86 um from the core edge), and the pin map of run
-repair-900 gave the same straps. Inside, M8 straps of 0.1 um at 4.32 um
-join the M9 straps to the rails, and M7 and M8 straps at 1.08 um feed the
-loop ways.
+``flow/config.mk`` (0.86 um from the core edge), and are those of the pin
+map of the final DEF of run repair-900b. Inside, M8 straps of 0.1 um at
+4.32 um join the M9 straps to the rails, and M7 and M8 straps at 1.08 um
+feed the loop ways.
 
 Sign-off's IR analysis takes every M9 strap of a net as a source at the
 supply along its whole length. The 2% is therefore the block's own drop,
@@ -525,7 +520,7 @@ The top must connect to every strap of both nets, and feed each one along
 its length. We have not analysed how closely. As an estimate, with sign-off's
 M9 sheet resistance (0.401 ohm a square) a strap is about 157 ohm end to
 end and carries about 3 mA (85 mA over 28 straps at the power of
-signoff-320e). Fed from one end only it would drop about 240 mV, far over
+repair-900b). Fed from one end only it would drop about 240 mV, far over
 the limit. With even load and feeds every
 ``p`` um along it, the drop between feeds is about 6.8 uV times ``p``
 squared, so 2.7 mV at 20 um. This ignores the M8 mesh and the current
@@ -582,7 +577,7 @@ its outputs. The others lie inside the block.
 In ``shift`` the two clocks come in phase from the tester, and the paths
 between them are timed as synchronous. The SRAM views are typical only, so
 their cells are derated by 10% in place of 5%. Sign-off counted 11
-exceptions in signoff-320e, before the repair.
+exceptions in repair-900b.
 
 Hand-off views
 --------------
@@ -597,10 +592,11 @@ holds none; their checksums are in the committed manifest, so sign-off
 compares them too. Each text view opens with a comment that names its
 generator.
 
-The views committed now are still those of release 1.0 (``views/``) and
-release 1.1 (``views/1ghz``), from the layout before the handshake repair.
-Their netlists are of the RTL before the repair, so the top should take
-the views of the repaired layout once it is signed off.
+The views in ``views/`` are those of run repair-900b, which sign-off
+compared with the views it rebuilt from the same database. Those in
+``views/1ghz`` were written from an earlier final database of repair-1ghz-b,
+before its port clock ECO. That grade is not signed off yet, so the top
+should take its views once it is.
 
 .. list-table::
    :header-rows: 1
@@ -649,13 +645,13 @@ the views of the repaired layout once it is signed off.
 The models are written by OpenSTA's ``write_timing_model``, which has two
 limits that the top must allow for:
 
-- The models carry no OCV derate. In the model test of run release-1.0,
-  before the repair, flat timing with the 5% derates put input setup 5.5 to
-  35.0 ps and input hold 5.1 to 27.8 ps above the models, and
-  clock-to-output 12.7 to 37.6 ps above them (FF to SS). The top must add
-  these margins, or judge the block's ports by flat timing.
+- The models carry no OCV derate. In the model test of run repair-900b,
+  flat timing with the 5% derates put input setup 5.7 to 32.6 ps and input
+  hold 5.2 to 29.0 ps above the models, and clock-to-output 14.3 to
+  45.5 ps above them (FF to SS). The top must add these margins, or judge
+  the block's ports by flat timing.
 - Each output has one clock-to-output arc, the late one. In the same test
-  the earliest output change came up to 326 ps sooner without derates
+  the earliest output change came up to 531 ps sooner without derates
   (``apb_prdata[31]`` at SS), so hold at the top's registers behind the
   block's outputs must be judged by flat timing.
 
@@ -674,8 +670,8 @@ register-file macros (``tb/models/``) are needed with the RTL.
 
 Release 1.1 adds the block at 1.0 GHz (1,000 ps at SS on ``clk_core``). It
 has the same outline, pins, supplies and macro positions as the 900 MHz
-block, so either drops into the same slot. The databases of runs
-repair-900 and repair-1ghz agree in all four. Its views are in
+block, so either drops into the same slot. The final DEFs of runs
+repair-900b and repair-1ghz-b agree in all four. Its views are in
 ``views/1ghz``, and the netlists, GDS, DEF and SPEF come from ``make
 signoff GRADE=1ghz`` in ``build/1ghz``, with their checksums in
 ``views/1ghz/rambutan_scl.sha256``. The SS, TT and FF SPEF files of both
@@ -686,9 +682,9 @@ The budgets are the specification's for the grade, the 900 MHz ones scaled
 by 1000/1111, and count from the mean clock arrival as above. The slacks are
 the worst of each group in run grade-1ghz-1, from the timing record on
 sign-off's extraction. Like every timing figure of this section, they were
-taken before the handshake repair. Neither repair-1ghz nor repair-1ghz-b
-had reached a routed block, so none of them has been measured on the
-repaired RTL.
+taken before the handshake repair. Run repair-1ghz-b has a final database,
+but its sign-off and timing record had not ended when these notes were last
+revised.
 
 .. list-table::
    :header-rows: 1
@@ -741,19 +737,16 @@ by flat timing.
 Known limits
 ------------
 
-``signoff/pending`` holds one row for each grade, because the repaired
-block is not signed off at either. Runs repair-900 and repair-1ghz were
-stopped before routing had finished, and repair-900b and repair-1ghz-b had not
-reached the GDS. The figures below are those of release 1.0 (runs
-signoff-320e and release-1.0), from before the handshake repair, and were
-not measured on the new layout. For the top, that release leaves:
+``signoff/pending`` holds one row, for the 1.0 GHz grade, whose repaired
+layout is not signed off yet. For the top, run repair-900b leaves at
+900 MHz:
 
-- Setup at SS of 17.4 ps inside the block.
-- Hold at FF of +8.4 ps in both modes, against the 5 ps that flat timing at
+- Setup at SS of 29.5 ps inside the block.
+- Hold at FF of +8.9 ps in both modes, against the 5 ps that flat timing at
   the top needs.
-- Slew at FF of 275.3 ps at worst against 320 ps.
-- Port register skew of 34.9, 37.9 and 38.6 ps at SS, TT and FF against
-  55.55 ps, and clock slew of 30.6 ps at TT against 60 ps.
+- Slew of 278.2 ps at worst (SS) against 320 ps.
+- Port register skew of 45.9, 49.6 and 50.1 ps at SS, TT and FF against
+  55.55 ps, and clock slew of 48.9 ps at TT against 60 ps.
 - The SRAM Liberty is typical only, so every figure that rests on SRAM
   timing is an estimate, and the 4 mW a macro is an assumption.
 - Capture in test mode is not timed, and the drop of the top's grid is not

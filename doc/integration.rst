@@ -12,18 +12,12 @@ The handshake repair (RTL 179cb72, record "Handshake repair") changed
 clean clones of 179cb72. Runs repair-900 (900 MHz) and repair-1ghz (1.0 GHz)
 were stopped in routing. Runs repair-900b and repair-1ghz-b followed on the
 flow that places at density 0.65 (commit 3c5d1c5), and their final databases
-were built with the flow of ec58d0e, which adds the clock slew and port clock
-ECOs. Run repair-900b reached SIGNOFF PASS, and every own check of ``make
-signoff`` passed. Figures that name one of these runs were taken on the new
-layout.
-
-The sign-off of repair-1ghz-b had not ended when these notes were last
-revised. The timing, clock and model test figures of the 1.0 GHz grade
-therefore still name run grade-1ghz-1 of release 1.1 (record "1.0 GHz
-grade"), which was made from RTL 2ef398c before the repair, and were not
-measured on the new layout. Figures that name run close-320 (recorded in
-"Closure pass at BIAS_DEPTH 320") were taken on a database before release
-1.0, with another clock tree, and have not been measured again.
+were built with the flow of ec58d0e, which includes the clock slew and port
+clock ECOs. Both reached SIGNOFF PASS, and every own check of ``make
+signoff`` passed in both. Figures that name one of these runs were taken on
+the new layout. Figures that name run close-320 (recorded in "Closure pass
+at BIAS_DEPTH 320") were taken on a database before release 1.0, with
+another clock tree, and have not been measured again.
 
 Outline and pins
 ----------------
@@ -592,11 +586,9 @@ holds none; their checksums are in the committed manifest, so sign-off
 compares them too. Each text view opens with a comment that names its
 generator.
 
-The views in ``views/`` are those of run repair-900b, which sign-off
-compared with the views it rebuilt from the same database. Those in
-``views/1ghz`` were written from an earlier final database of repair-1ghz-b,
-before its port clock ECO. That grade is not signed off yet, so the top
-should take its views once it is.
+The views in ``views/`` and ``views/1ghz`` are those of runs repair-900b
+and repair-1ghz-b, which sign-off compared with the views it rebuilt from
+the same databases.
 
 .. list-table::
    :header-rows: 1
@@ -680,11 +672,8 @@ checksums are equal. The top may take one of them for every corner.
 
 The budgets are the specification's for the grade, the 900 MHz ones scaled
 by 1000/1111, and count from the mean clock arrival as above. The slacks are
-the worst of each group in run grade-1ghz-1, from the timing record on
-sign-off's extraction. Like every timing figure of this section, they were
-taken before the handshake repair. Run repair-1ghz-b has a final database,
-but its sign-off and timing record had not ended when these notes were last
-revised.
+the worst of each group in run repair-1ghz-b, from the timing record on
+sign-off's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -694,52 +683,49 @@ revised.
      - ``func`` slack, setup SS / hold FF (ps)
    * - ``fetch_in_*``
      - 405 ps input
-     - 194.3 / 21.8
+     - 100.4 / 10.0
    * - ``fetch_out_*``
      - 450 ps output
-     - 124.4 / 54.5
+     - 85.3 / 57.9
    * - ``retire0_*``, ``retire1_*``
      - 504 ps input
-     - 68.0 / 17.3
+     - 68.1 / 14.9
    * - ``retire_ready``
      - 450 ps output
-     - 188.2 / 103.9
+     - 69.0 / 107.0
    * - ``update_valid``, ``update_record``
      - 540 ps output
-     - 51.3 / 56.9
+     - 51.9 / 49.9
    * - ``apb_*``
      - 2,000 ps (40% of 5 ns)
-     - 345.5 / 20.1
+     - 342.2 / 26.1
    * - ``scan_in``, ``scan_out``
      - 400 ps (40% of 1,000 ps)
-     - 178.3 / 34.3, 267.0 / 83.9
+     - 146.5 / 13.8, 170.1 / 90.9
    * - ``rst_core_n``, ``presetn``
      - asynchronous, bounded at 1,000 ps in both modes
      -
 
-The mean clock arrivals at the registers in run grade-1ghz-1 (sign-off) were
-261.9, 197.5 and 164.0 ps for ``clk_core`` and 135.9, 100.4 and 82.1 ps for
-``pclk``, at SS, TT and FF. The grade's tree uses SLVT buffers, so its
-``clk_core`` arrivals are 51, 33 and 21 ps earlier than the 900 MHz
-block's (run signoff-320e) at SS, TT and FF, and a top that
-balances its tree to the block must take the grade's figures. Hold at FF
-keeps +8.3 ps inside the block, above the 5 ps that flat timing at the top
-needs.
+The mean clock arrivals at the registers in run repair-1ghz-b (sign-off)
+were 273.2, 206.6 and 171.9 ps for ``clk_core`` and 134.6, 99.7 and 81.7 ps
+for ``pclk``, at SS, TT and FF. The grade's tree uses SLVT buffers, so its
+``clk_core`` arrivals are 33, 18 and 8 ps earlier than the 900 MHz block's
+(run repair-900b) at SS, TT and FF, and a top that balances its tree to the
+block must take the grade's figures. Hold at FF keeps +8.1 ps inside the
+block, above the 5 ps that flat timing at the top needs.
 
 The grade's Liberty views carry the same two limits as the 900 MHz views.
-In the model test of run grade-1ghz-1, flat timing with the 5% derates put
-input setup 6.9 to 33.8 ps and input hold 8.4 to 20.5 ps above the models,
-and clock-to-output 11.6 to 34.0 ps above them (FF to SS). The earliest
-output change came up to 367 ps sooner than the model's one arc
+In the model test of run repair-1ghz-b, flat timing with the 5% derates put
+input setup 8.5 to 30.3 ps and input hold 7.2 to 25.1 ps above the models,
+and clock-to-output 13.5 to 41.9 ps above them (FF to SS). The earliest
+output change came up to 482 ps sooner than the model's one arc
 (``apb_prdata[31]`` at SS), so hold behind the outputs must again be judged
 by flat timing.
 
 Known limits
 ------------
 
-``signoff/pending`` holds one row, for the 1.0 GHz grade, whose repaired
-layout is not signed off yet. For the top, run repair-900b leaves at
-900 MHz:
+``signoff/pending`` is empty. For the top, run repair-900b leaves at 900 MHz:
 
 - Setup at SS of 29.5 ps inside the block.
 - Hold at FF of +8.9 ps in both modes, against the 5 ps that flat timing at

@@ -733,6 +733,10 @@ Known limits
 - Slew of 278.2 ps at worst (SS) against 320 ps.
 - Port register skew of 45.9, 49.6 and 50.1 ps at SS, TT and FF against
   55.55 ps, and clock slew of 48.9 ps at TT against 60 ps.
+- At 1.0 GHz, run repair-1ghz-b leaves setup of 10.8 ps at SS, hold of
+  +8.1 ps at FF, slew of 309.0 ps at worst (SS) against 320 ps, port
+  register skew of 26.6, 30.6 and 32.8 ps against 50 ps, and clock slew of
+  41.7 ps at TT.
 - The SRAM Liberty is typical only, so every figure that rests on SRAM
   timing is an estimate, and the 4 mW a macro is an assumption.
 - Capture in test mode is not timed, and the drop of the top's grid is not

@@ -32,9 +32,10 @@ north edge).
   interface states the repaired behaviour. The block was laid out again on
   the released outline and floorplan at seven threads, with placement at
   density 0.65 (at 0.70 global routing overflowed, and with fewer tracks
-  held back the detailed route did not converge, run repair-900) and three
-  new ECO stages after the routes: a clock slew ECO,
-  a port clock ECO and a 5 ps setup margin in the threshold swap. The first
+  held back the detailed route did not converge, run repair-900), two new
+  ECO stages after the routes (a clock slew ECO and a port clock ECO) and
+  a 5 ps setup margin in the threshold swap. The flow has not changed
+  since ec58d0e, which built both signed-off databases. The first
   sign-off of the routed block failed clock slew at TT on three flops
   (68.6 ps against 60), which the clock slew ECO mended. On the final
   database at 5e5641b, `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF

@@ -464,6 +464,15 @@ dee2ada then passed:
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS rambutan_scl: 31 passed; not applicable: frozen, antenna, levels
 
+``signoff run signoff/rambutan_scl_1ghz.toml --release`` on the 1.0 GHz
+build at 42374f9 passed the same way:
+
+::
+
+    PASS  faults       7 of 7 items passed, 463 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rambutan_scl_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
 Both folders went through the flow's changes stage by stage, so neither
 layout was built from an empty folder at the commit that signed it off, and
 no release is tagged.

@@ -52,8 +52,9 @@ north edge).
   checks passing and 4 not applicable, and every own check passed. The
   views and recorded rows were committed from that run (5309285, 42374f9).
 - **Release runs.** `signoff run signoff/rambutan_scl.toml --release` on
-  run repair-900b's build at dee2ada passed with 31 checks and its 7 faults
-  caught. Neither grade of the repaired RTL was built from an empty folder
+  run repair-900b's build at dee2ada, and `signoff run
+  signoff/rambutan_scl_1ghz.toml --release` on run repair-1ghz-b's build at
+  42374f9, each passed with 31 checks and its 7 faults caught. Neither grade of the repaired RTL was built from an empty folder
   at one commit, as releases 1.0 and 1.1 were, so no release is tagged
   yet. The record is "Handshake repair" in `runs/`.
 - **900 MHz, release 1.0, commit 9dfb281, SIGNOFF PASS (run release-1.0).**
@@ -370,7 +371,8 @@ that one wrote the same output.
 Open for the repaired RTL, and why:
 
 - No release carries the repaired RTL: neither grade was built from an
-  empty folder at one commit (see Status).
+  empty folder at one commit (see Status), though both `--release` runs
+  passed on the signed-off builds.
 - The slew margin of the 1.0 GHz block is thin: 309.0 ps against 320 ps
   at SS, on a buffer input that the slew ECO added.
 - The flow routes the whole block four times in the 900 MHz grade (first

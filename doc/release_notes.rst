@@ -8,7 +8,9 @@ The RTL after release 1.1 repairs the handshake between ``pclk`` and
 ``clk_core`` (179cb72). No release carries it yet, and releases 1.0 and 1.1
 keep the RTL of 2ef398c. Its layouts are signed off in both grades (runs
 repair-900b at 5e5641b and repair-1ghz-b at 5309285), and their views are
-committed in ``views`` and ``views/1ghz``.
+committed in ``views`` and ``views/1ghz``. ``signoff run --release`` passed
+on both signed-off builds. Neither was built from an empty folder at one
+commit, so no release is tagged yet.
 Behaviour at the ports changes as follows, and the Rambutan-SCL interface
 gives the bounds in ``pclk`` cycles.
 

@@ -247,6 +247,7 @@ module rambutan_scl_tb;
   real core_period = 1.111;
   realtime core_high = 0.556;
   realtime core_low = 0.555;
+  realtime core_rise_time = 0.0;
 
   initial begin : core_clock
     real period;
@@ -261,6 +262,7 @@ module rambutan_scl_tb;
       #(SAMPLE_LEAD);
       clk_core = 1'b1;
       core_edge++;
+      core_rise_time = $realtime;
       #(DRIVE_DELAY);
       core_drive();
       #(core_high - DRIVE_DELAY);
@@ -270,11 +272,13 @@ module rambutan_scl_tb;
 
   int pclk_edge = 0;
   realtime pclk_rise_time = 0.0;
+  realtime pclk_stretch = 0.0;       // added once to a low phase by align_pclk
 
   initial begin : apb_clock
     #(PCLK_OFFSET);
     forever begin
-      #(PCLK_PERIOD / 2 - SAMPLE_LEAD);
+      #(PCLK_PERIOD / 2 - SAMPLE_LEAD + pclk_stretch);
+      pclk_stretch = 0.0;
       pclk_sample();
       #(SAMPLE_LEAD);
       pclk = 1'b1;
@@ -1707,6 +1711,148 @@ module rambutan_scl_tb;
     stop_background();
     drain();
     compare_copy("after the core resets");
+
+    close_core_resets();
+  endtask
+
+  // A reset edge that meets a sample, a clock edge or the time between them is moved 1 ps past that edge,
+  // so that the bench and the synchronizer see it at the same edge.
+  function automatic realtime clear_of_edge(realtime last_rise, realtime period);
+    realtime to_edge;
+    to_edge = last_rise + period - $realtime;
+    if (to_edge > period - 0.0005)
+      return last_rise + 0.001 - $realtime;
+    if (to_edge < SAMPLE_LEAD + 0.0005)
+      return to_edge + 0.001;
+    return 0.0;
+  endfunction
+
+  // Resets narrower than a clock period can fall between two samples, so they are entered here as well
+  task automatic pulse_core_reset(realtime width);
+    realtime fall;
+    #(clear_of_edge(core_rise_time, core_period));
+    fall = $realtime;
+    rst_core_n = 1'b0;
+    if (core_phase != CORE_IN_RESET)
+      enter_core_reset();
+    #(fall + width - $realtime);
+    #(clear_of_edge(core_rise_time, core_period));
+    rst_core_n = 1'b1;
+  endtask
+
+  // Stretches one pclk low phase so that the next pclk edge comes a set time after a clk_core edge. The two
+  // clocks drift about 50 ps against each other in one sweep, so trials would otherwise start at other phases.
+  task automatic align_pclk(realtime after_core_edge);
+    realtime stretch;
+    @(posedge pclk);
+    stretch = after_core_edge - ($realtime + PCLK_PERIOD - core_rise_time);
+    pclk_stretch = stretch - core_period * $floor(stretch / core_period);
+    @(posedge pclk);
+  endtask
+
+  // Two COMMAND writes of 0x1 in the sweep after a core reset, the first retried while it ends with pslverr
+  // and the second right behind it. The second must wait for the first one's invalidate record, and each
+  // must give exactly one. Anything wrong is returned in problems.
+  task automatic sweep_command_pair(output string problems, output bit second_in_sweep);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int tries;
+    int logged;
+    int records;
+    int done_record;
+    realtime second_done;
+    problems = "";
+    second_in_sweep = 1'b0;
+    logged = invalidate_log.size();
+
+    // first write, once the core has come up
+    tries = 0;
+    do begin
+      apb_transfer(1'b1, ADDRESS_COMMAND, 32'h1, data, error, waits);
+      tries++;
+    end while (error && core_phase != CORE_RUNNING);
+    if (error || core_phase != CORE_SWEEPING) begin
+      problems = $sformatf(" bench: the first COMMAND write did not complete in the sweep (%0d tries, pslverr %b),",
+                           tries, error);
+      wait (core_phase == CORE_RUNNING);
+      wait_core(24);
+      return;
+    end
+
+    // second write
+    apb_transfer(1'b1, ADDRESS_COMMAND, 32'h1, data, error, waits);
+    second_done = $realtime;
+    second_in_sweep = core_phase == CORE_SWEEPING;
+    done_record = sweep_count;
+    if (error)
+      problems = {problems, " the second COMMAND write ended with pslverr,"};
+
+    // both records
+    while (core_phase != CORE_RUNNING || core_edge < sweep_end_edge + 24)
+      @(posedge clk_core);
+    records = invalidate_log.size() - logged;
+    if (second_in_sweep)
+      problems = {problems, $sformatf(" the second COMMAND write completed in the sweep at sweep record %0d,",
+                                      done_record), " before the first one's invalidate record,"};
+    else if (records > 0 && second_done <= invalidate_times[logged])
+      problems = {problems, " the second COMMAND write completed before the first one's invalidate record,"};
+    if (records == 1)
+      problems = {problems, " one invalidate record for two COMMAND writes,"};
+    else if (records != 2)
+      problems = {problems, $sformatf(" %0d invalidate records for two COMMAND writes,", records)};
+    if (records > 0 && invalidate_log[logged] != sweep_end_edge + SWEEP_INVALIDATE_DELAY)
+      problems = {problems, $sformatf(" the first invalidate record %0d edges after the last sweep record,",
+                                      invalidate_log[logged] - sweep_end_edge)};
+
+    // epoch back to 0 after two invalidates
+    wait_pclk(12);
+    apb_read(ADDRESS_STATUS, data);
+    if (data[1] !== 1'b0)
+      problems = {problems, " STATUS.epoch 1 after two COMMAND writes,"};
+  endtask
+
+  // Two core resets of 3.1 and 0.9 ns in mid-traffic, the second moved against the first with both clocks
+  // at one phase, then two COMMAND writes in the sweep
+  task automatic close_core_resets();
+    localparam realtime FIRST_FALL = 1.70;       // after the pclk edge
+    localparam realtime FIRST_WIDTH = 3.10;
+    localparam realtime SECOND_WIDTH = 0.90;
+    localparam realtime SPACING_FIRST = 8.00;    // fall to fall
+    localparam realtime SPACING_STEP = 0.25;
+    localparam int SPACINGS = 49;
+    localparam realtime FALL_PHASE = 0.40;       // first fall after a clk_core edge
+    int both_in_sweep;
+    int failed;
+    both_in_sweep = 0;
+    failed = 0;
+    setup_pool(24);
+    generator = GEN_RANDOM;
+    retire_mode = RETIRE_TWO;
+    fetch_mode = FETCH_ALWAYS;
+    wait_core(40);
+    for (int step = 0; step < SPACINGS; step++) begin
+      realtime spacing;
+      realtime start;
+      string problems;
+      bit second_in_sweep;
+      spacing = SPACING_FIRST + step * SPACING_STEP;
+      align_pclk(FALL_PHASE - FIRST_FALL);
+      start = $realtime;
+      #(FIRST_FALL);
+      pulse_core_reset(FIRST_WIDTH);
+      #(start + FIRST_FALL + spacing - $realtime);
+      pulse_core_reset(SECOND_WIDTH);
+      sweep_command_pair(problems, second_in_sweep);
+      if (second_in_sweep)
+        both_in_sweep++;
+      if (problems != "") begin
+        failed++;
+        fail($sformatf("core resets %0.2f ns apart:%s", spacing, problems.substr(0, problems.len() - 2)));
+      end
+    end
+    $display("close core resets: %0d spacings, both COMMAND writes completed in the sweep in %0d, %0d failed",
+             SPACINGS, both_in_sweep, failed);
   endtask
 
   // presetn alone in mid-traffic
@@ -2904,8 +3050,13 @@ module rambutan_scl_tb;
   // MAIN
 
   initial begin : watchdog
+    string name;
     int limit_us;
     limit_us = 40;
+
+    // reset_core sweeps the tables 49 more times and ends near 28 us
+    if ($value$plusargs("test=%s", name) && name == "reset_core")
+      limit_us = 45;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s still going after %0d us", test_name, limit_us));

@@ -1713,6 +1713,7 @@ module rambutan_scl_tb;
     compare_copy("after the core resets");
 
     close_core_resets();
+    apb_pulses_in_sweep();
   endtask
 
   // A reset edge that meets a sample, a clock edge or the time between them is moved 1 ps past that edge,
@@ -1738,6 +1739,18 @@ module rambutan_scl_tb;
     #(fall + width - $realtime);
     #(clear_of_edge(core_rise_time, core_period));
     rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(realtime width);
+    realtime fall;
+    #(clear_of_edge(pclk_rise_time, PCLK_PERIOD));
+    fall = $realtime;
+    presetn = 1'b0;
+    apb_phase = APB_IN_RESET;
+    control_value = 2'b11;
+    #(fall + width - $realtime);
+    #(clear_of_edge(pclk_rise_time, PCLK_PERIOD));
+    presetn = 1'b1;
   endtask
 
   // Stretches one pclk low phase so that the next pclk edge comes a set time after a clk_core edge. The two
@@ -1853,6 +1866,41 @@ module rambutan_scl_tb;
     end
     $display("close core resets: %0d spacings, both COMMAND writes completed in the sweep in %0d, %0d failed",
              SPACINGS, both_in_sweep, failed);
+  endtask
+
+  // A presetn pulse of 1 ns in the sweep, moved over one pclk period, then two COMMAND writes in the same sweep.
+  // The pulse can cut a handshake word that the core has already taken.
+  task automatic apb_pulses_in_sweep();
+    localparam realtime PULSE_WIDTH = 1.00;
+    localparam realtime PULSE_STEP = 0.25;
+    localparam int PULSES = 20;
+    localparam int PULSE_SWEEP_RECORD = 40;
+    int both_in_sweep;
+    int failed;
+    both_in_sweep = 0;
+    failed = 0;
+    for (int step = 0; step < PULSES; step++) begin
+      realtime offset;
+      string problems;
+      bit second_in_sweep;
+      offset = step * PULSE_STEP;
+      pulse_core_reset(10.0);
+      while (!(core_phase == CORE_SWEEPING && sweep_count >= PULSE_SWEEP_RECORD))
+        @(posedge clk_core);
+      @(posedge pclk);
+      #(offset);
+      pulse_apb_reset(PULSE_WIDTH);
+      sweep_command_pair(problems, second_in_sweep);
+      if (second_in_sweep)
+        both_in_sweep++;
+      if (problems != "") begin
+        failed++;
+        fail($sformatf("presetn pulse %0.2f ns after a pclk edge in the sweep:%s", offset,
+                       problems.substr(0, problems.len() - 2)));
+      end
+    end
+    $display("presetn pulses in the sweep: %0d offsets, both COMMAND writes completed in the sweep in %0d, %0d failed",
+             PULSES, both_in_sweep, failed);
   endtask
 
   // presetn alone in mid-traffic
@@ -3054,7 +3102,7 @@ module rambutan_scl_tb;
     int limit_us;
     limit_us = 40;
 
-    // reset_core sweeps the tables 49 more times and ends near 28 us
+    // reset_core sweeps the tables 69 more times and ends near 37 us
     if ($value$plusargs("test=%s", name) && name == "reset_core")
       limit_us = 45;
     void'($value$plusargs("watchdog_us=%d", limit_us));

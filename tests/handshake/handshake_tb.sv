@@ -9,6 +9,7 @@ module handshake_tb;
   localparam int PHASES = 12;
   localparam int RECORD_LIMIT_PCLK = 60;
   localparam int SETTLE_PCLK = 24;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
   localparam logic [11:0] ADDRESS_COMMAND = 12'h008;
   localparam int SWEEP_BIT = 154;
   localparam int INVALIDATE_BIT = 155;
@@ -41,24 +42,44 @@ module handshake_tb;
   // SKEW INJECTION
   // The request synchronizer's output is held one clk_core cycle behind its last stage, as if it had resolved a
   // cycle later than the reset state's synchronizer. This is the only reach inside the design, and the core
-  // reset trials (+core_resets) run without it.
+  // reset trials (+core_resets and +reset_bursts) run without it.
   logic request_seen_late = 1'b0;
   bit core_reset_trials = 1'b0;
+  bit reset_bursts = 1'b0;
 
   always @(posedge clk_core) request_seen_late <= dut.u_cdc_handshake.u_request_sync.stage2;
 
   initial begin
     core_reset_trials = $test$plusargs("core_resets");
-    if (!core_reset_trials)
+    reset_bursts = $test$plusargs("reset_bursts");
+    if (!core_reset_trials && !reset_bursts)
       force dut.u_cdc_handshake.request_seen = request_seen_late;
   end
 
-  // INVALIDATE RECORDS
+  // INVALIDATE AND SWEEP RECORDS
+  localparam int SWEEP_LENGTH = 320;             // BIAS_DEPTH of the top
   int invalidates = 0;
+  int core_edges = 0;
+  int invalidate_edge [0:255];                   // by invalidate count, modulo 256
+  realtime invalidate_time [0:255];
+  int sweep_record_edge = -1;
+  int last_sweep_edge = -1;
+  bit sweeping = 1'b0;
+
+  always @(posedge clk_core) core_edges++;
 
   always @(negedge clk_core) begin
-    if (update_valid === 1'b1 && update_record[INVALIDATE_BIT] === 1'b1 && update_record[SWEEP_BIT] === 1'b0)
+    if (update_valid === 1'b1 && update_record[INVALIDATE_BIT] === 1'b1 && update_record[SWEEP_BIT] === 1'b0) begin
+      invalidate_edge[invalidates % 256] = core_edges;
+      invalidate_time[invalidates % 256] = $realtime;
       invalidates++;
+    end
+    if (update_valid === 1'b1 && update_record[SWEEP_BIT] === 1'b1) begin
+      sweep_record_edge = core_edges;
+      sweeping = update_record[76:68] != SWEEP_LENGTH - 1;
+      if (!sweeping)
+        last_sweep_edge = core_edges;
+    end
   end
 
   // APB COMMAND WRITE
@@ -71,7 +92,7 @@ module handshake_tb;
     apb_penable = 1'b0;
   end
 
-  task automatic command_write(output bit completed, output bit error);
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, output bit completed, output bit error);
     bit ready;
     int waited;
     completed = 1'b0;
@@ -82,8 +103,8 @@ module handshake_tb;
     if (!master_reset) begin
       apb_psel = 1'b1;
       apb_pwrite = 1'b1;
-      apb_paddr = ADDRESS_COMMAND;
-      apb_pwdata = 32'h1;
+      apb_paddr = address;
+      apb_pwdata = data;
     end
     @(posedge pclk);
     #DRIVE_DELAY;
@@ -101,6 +122,10 @@ module handshake_tb;
     #DRIVE_DELAY;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+  endtask
+
+  task automatic command_write(output bit completed, output bit error);
+    apb_write(ADDRESS_COMMAND, 32'h1, completed, error);
   endtask
 
   // TRIALS
@@ -261,6 +286,172 @@ module handshake_tb;
     join
   endtask
 
+  // RESET BURSTS
+  // Each burst is one to three core resets of 0.3 to 4 ns with gaps of 2 to 25 ns, in some bursts with a
+  // presetn pulse of 0.3 to 6 ns among them. Once the sweep after the burst runs, a COMMAND write is repeated
+  // until it completes, and COMMAND and CONTROL writes follow it back to back. Every value is drawn up front
+  // from one fixed seed, so the bursts repeat from run to run.
+  localparam int BURSTS = 10;
+  localparam int SWEEP_START_LIMIT = 40;        // clk_core edges from the burst end to its first sweep record
+  int burst_seed = 28;
+  int burst_failures = 0;
+  int burst_commands = 0;
+  int burst_second_commands = 0;
+
+  function automatic int draw(int low, int high);
+    int value;
+    value = $random(burst_seed);
+    return low + (value & 32'h7fff_ffff) % (high - low + 1);
+  endfunction
+
+  task automatic reset_burst(int trial);
+    int resets;
+    bit with_pulse;
+    realtime widths [0:2];
+    realtime gaps [0:2];
+    realtime span;
+    realtime pulse_start;
+    realtime pulse_width;
+    realtime offset;
+    int writes;
+    bit write_command [0:3];
+    logic [1:0] control_data [0:3];
+    int end_edge;
+    int waited;
+    int logged;
+    int completed_commands;
+    bit second_in_sweep;
+    bit completed;
+    bit error;
+    realtime second_done;
+    string shape;
+
+    // draw the burst
+    resets = draw(1, 3);
+    span = 0.0;
+    for (int i = 0; i < 3; i++) begin
+      widths[i] = draw(300, 4000) / 1000.0;
+      gaps[i] = draw(2000, 25000) / 1000.0;
+      if (i < resets)
+        span = span + widths[i] + (i < resets - 1 ? gaps[i] : 0.0);
+    end
+    with_pulse = draw(0, 1);
+    pulse_start = draw(0, $rtoi(span * 1000.0)) / 1000.0;
+    pulse_width = draw(300, 6000) / 1000.0;
+    offset = draw(0, 4999) / 1000.0;
+    writes = draw(2, 4);
+    for (int i = 0; i < 4; i++) begin
+      write_command[i] = draw(0, 1);
+      control_data[i] = draw(0, 3);
+    end
+    write_command[draw(0, writes - 1)] = 1'b1;
+
+    // the burst
+    @(posedge pclk);
+    #offset;
+    fork
+      for (int i = 0; i < resets; i++) begin
+        rst_core_n = 1'b0;
+        #(widths[i]);
+        rst_core_n = 1'b1;
+        if (i < resets - 1)
+          #(gaps[i]);
+      end
+      if (with_pulse) begin
+        #pulse_start;
+        presetn = 1'b0;
+        #pulse_width;
+        presetn = 1'b1;
+      end
+    join
+    end_edge = core_edges;
+    shape = $sformatf("core reset of %0.3f ns", widths[0]);
+    for (int i = 1; i < resets; i++)
+      shape = {shape, $sformatf(", %0.3f ns after %0.3f ns", widths[i], gaps[i - 1])};
+    if (with_pulse)
+      shape = {shape, $sformatf(", presetn of %0.3f ns at %0.3f ns", pulse_width, pulse_start)};
+
+    // sweep under way
+    waited = 0;
+    while (sweep_record_edge <= end_edge && waited < SWEEP_START_LIMIT) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (sweep_record_edge <= end_edge) begin
+      $display("ERROR: burst %0d (%s): no sweep record after it", trial, shape);
+      burst_failures++;
+      return;
+    end
+    logged = invalidates;
+
+    // first COMMAND write that completes without error
+    do
+      command_write(completed, error);
+    while ((!completed || error) && sweeping);
+    if (!completed || error || !sweeping) begin
+      $display("ERROR: burst %0d (%s): no COMMAND write completed in the sweep", trial, shape);
+      burst_failures++;
+      return;
+    end
+    completed_commands = 1;
+
+    // COMMAND and CONTROL writes right behind it
+    second_in_sweep = 1'b0;
+    for (int i = 0; i < writes; i++) begin
+      bit started_in_sweep;
+      started_in_sweep = sweeping;
+      if (write_command[i]) begin
+        command_write(completed, error);
+        if (completed && !error) begin
+          completed_commands++;
+          if (started_in_sweep && !second_in_sweep) begin
+            second_in_sweep = 1'b1;
+            second_done = $realtime;
+          end
+        end
+        else begin
+          $display("ERROR: burst %0d: COMMAND write %0d behind the first ended with completed %b pslverr %b", trial, i,
+                   completed, error);
+          burst_failures++;
+        end
+      end
+      else begin
+        apb_write(ADDRESS_CONTROL, {30'd0, control_data[i]}, completed, error);
+        if (!completed || error) begin
+          $display("ERROR: burst %0d: CONTROL write %0d behind the first COMMAND ended with pslverr %b", trial, i,
+                   error);
+          burst_failures++;
+        end
+      end
+    end
+
+    // records once the sweep has ended
+    while (sweeping)
+      @(posedge clk_core);
+    repeat (SETTLE_PCLK) @(posedge pclk);
+    $display("burst %0d: %s; %0d writes behind the first COMMAND, %0d COMMAND writes completed, %0d invalidate records",
+             trial, shape, writes, completed_commands, invalidates - logged);
+    burst_commands += completed_commands;
+    if (invalidates - logged != completed_commands) begin
+      $display("ERROR: burst %0d: %0d invalidate records for %0d COMMAND writes completed without error", trial,
+               invalidates - logged, completed_commands);
+      burst_failures++;
+    end
+    if (invalidates > logged && invalidate_edge[logged % 256] != last_sweep_edge + 2) begin
+      $display("ERROR: burst %0d: first invalidate record %0d edges after the last sweep record", trial,
+               invalidate_edge[logged % 256] - last_sweep_edge);
+      burst_failures++;
+    end
+    if (second_in_sweep) begin
+      burst_second_commands++;
+      if (invalidates == logged || second_done <= invalidate_time[logged % 256]) begin
+        $display("ERROR: burst %0d: a second COMMAND write in the sweep completed before the first one's invalidate record",
+                 trial);
+        burst_failures++;
+      end
+    end
+  endtask
+
   initial begin
     #2.0;
     pclk_run = 1'b1;
@@ -268,6 +459,20 @@ module handshake_tb;
     rst_core_n = 1'b1;
     presetn = 1'b1;
     wait (retire_ready === 1'b1);
+
+    if (reset_bursts) begin
+      for (int trial = 0; trial < BURSTS; trial++)
+        reset_burst(trial);
+      $display("%0d reset bursts: %0d COMMAND writes completed, %0d second COMMAND writes started in the sweep",
+               BURSTS, burst_commands, burst_second_commands);
+      if (burst_failures > 0)
+        $display("HANDSHAKE FAIL: %0d faults in COMMAND writes after reset bursts", burst_failures);
+      else if (burst_second_commands == 0)
+        $display("HANDSHAKE FAIL: no second COMMAND write started in a sweep after the reset bursts");
+      else
+        $display("HANDSHAKE PASS: every COMMAND write after %0d reset bursts executed once and in order", BURSTS);
+      $finish;
+    end
 
     if (core_reset_trials) begin
       for (int trial = 0; trial < RESET_TRIALS; trial++)

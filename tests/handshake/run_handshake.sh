@@ -10,9 +10,13 @@ source tests/common/icarus_build.sh
 icarus_build "$work" handshake handshake_tb tests/handshake/handshake_tb.sv "HANDSHAKE"
 
 # RUN
-# A presetn pulse against a late request synchronizer, then short core resets with the synchronizers as built.
-vvp -n "$work/handshake.vvp" > "$work/sim.log" 2>&1 || true
-vvp -n "$work/handshake.vvp" +core_resets > "$work/core_resets.log" 2>&1 || true
-cat "$work/sim.log" "$work/core_resets.log"
+# A presetn pulse against a late request synchronizer, short core resets with the synchronizers as built, and
+# bursts of core and pclk resets before COMMAND writes in the sweep. The three runs go in parallel.
+vvp -n "$work/handshake.vvp" > "$work/sim.log" 2>&1 &
+vvp -n "$work/handshake.vvp" +core_resets > "$work/core_resets.log" 2>&1 &
+vvp -n "$work/handshake.vvp" +reset_bursts > "$work/reset_bursts.log" 2>&1 &
+wait
+cat "$work/sim.log" "$work/core_resets.log" "$work/reset_bursts.log"
 grep -q "^HANDSHAKE PASS" "$work/sim.log"
 grep -q "^HANDSHAKE PASS" "$work/core_resets.log"
+grep -q "^HANDSHAKE PASS" "$work/reset_bursts.log"

@@ -394,8 +394,8 @@ and the access rules.
 - Any other address completes at once with ``apb_pslverr`` high.
 - A ``COMMAND`` write during the sweep completes once the core has taken
   it, and its invalidate follows the last sweep record. ``CONTROL`` writes
-  still reach the core while it waits, and a further command is held until
-  that invalidate. The bounds are in the Rambutan-SCL interface, "APB
+  still reach the core while it waits, and a further command with bit 0
+  set is held until that invalidate. The bounds are in the Rambutan-SCL interface, "APB
   registers".
 - From shortly after ``rst_core_n`` falls until the first status word after
   its release, ``STATUS`` and ``TRAIN_COUNT`` reads and ``COMMAND`` writes

@@ -491,8 +491,8 @@ registered before the write completes. A command taken during the sweep
 completes as soon as the core has taken it, and its invalidate record is
 registered at the second ``clk_core`` edge after the last sweep record.
 ``CONTROL`` and the snapshots keep passing while it waits, but a further
-command is not taken before the edge that registers that record. A command
-write is taken once and executed once.
+command with bit 0 set is not taken before the edge that registers that
+record. A command write is taken once and executed once.
 
 Resets
 ------

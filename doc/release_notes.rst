@@ -17,8 +17,8 @@ gives the bounds in ``pclk`` cycles.
 - A ``CONTROL`` write during the sweep, after a ``COMMAND`` that the core
   has taken, reaches the core at once instead of after the sweep, so every
   branch after the sweep trains with it. The command's invalidate record
-  follows the last sweep record, and a further ``COMMAND`` write during the
-  same sweep waits until it has gone.
+  follows the last sweep record, and a further ``COMMAND`` write with bit 0
+  set during the same sweep waits until it has gone.
 - ``STATUS`` and ``TRAIN_COUNT`` reads after ``presetn`` end with
   ``apb_pslverr`` until the first status word after the release has
   arrived, as after a core reset, instead of returning the snapshot from

@@ -33,6 +33,7 @@ module cdc_handshake (
   logic        request;
   logic        acknowledge;
   logic        core_up;
+  logic        core_linked;
   logic        acknowledge_seen;
   logic        core_up_seen;
   logic        status_fresh;
@@ -46,6 +47,7 @@ module cdc_handshake (
   logic        apb_alive;
   logic        apb_up;
   logic        link_seen;
+  logic        link_settled;
   logic        word_waiting;
   logic        capture;
   logic        invalidate_pending;
@@ -161,15 +163,36 @@ module cdc_handshake (
   );
 
   // Link after reset
-  // After its reset the core waits until the APB side has seen it down and
-  // has dropped its request, so a reset of any length aborts the word and
-  // the command in flight there.
+  // core_up changes only once the APB side has seen its last change, so the
+  // APB side never sees a pulse of it. A reset that arrives before the rise
+  // has come back holds core_up high until it has, and no word is taken
+  // meanwhile. After the fall has come back, the core waits until the APB
+  // side has dropped its request, so a reset of any length aborts the word
+  // and the command in flight there.
+  always_ff @(posedge clk) begin
+    if (rst_n && core_linked) begin
+      core_up <= 1'b1;
+    end else if (core_up && !link_seen) begin
+      core_up <= 1'b1;
+    end else if (!core_up && rst_n && !link_settled && !request_seen) begin
+      core_up <= 1'b1;
+    end else begin
+      core_up <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_up <= 1'b0;
-    end else if (!link_seen && !request_seen) begin
-      core_up <= 1'b1;
+      core_linked <= 1'b0;
+    end else if (!core_up && !link_settled && !request_seen) begin
+      core_linked <= 1'b1;
     end
+  end
+
+  // The request is read one edge after the link, because the APB side can
+  // raise it at the edge at which it sees the core go down.
+  always_ff @(posedge clk) begin
+    link_settled <= link_seen;
   end
 
   // Link after a pclk reset
@@ -190,13 +213,13 @@ module cdc_handshake (
   // A word that carries a command waits while an earlier command waits for
   // the sweep to end, though its configuration is taken at once; every
   // other word is taken.
-  assign word_waiting = rst_async_n & core_up & apb_alive & apb_up & request_seen & !acknowledge;
+  assign word_waiting = rst_async_n & core_linked & apb_alive & apb_up & request_seen & !acknowledge;
   assign capture      = word_waiting & !(invalidate_pending & word_command);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-    end else if (!core_up || !apb_alive) begin
+    end else if (!core_linked || !apb_alive) begin
       acknowledge <= 1'b0;
     end else if (capture) begin
       acknowledge <= 1'b1;

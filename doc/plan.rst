@@ -374,6 +374,22 @@ read only under a valid or handshake flop that the reset clears.
   half of the handshake idle while the other side is in reset. A reset of one
   side therefore cannot raise a false command. What each reset alone does at
   the ports is given in the Rambutan-SCL interface, "Resets".
+- ``core_up``, which tells the ``pclk`` side that the core is out of reset,
+  changes only after the ``pclk`` side has seen its last change, and the core
+  takes words only while it is up and that rise has been seen. A core reset
+  that arrives before the rise has come back holds ``core_up`` high until it
+  has. The ``pclk`` side therefore sees each rise and fall once, and a word
+  that it drops because the core went down was never taken after the reset.
+  After the fall has come back, the core reads the request one edge after
+  the link, because the ``pclk`` side can raise it at the edge at which it
+  sees the core go down.
+- A word cut off by ``presetn`` can have been taken just before the core saw
+  the reset. The core clears its acknowledge within four ``clk_core`` edges
+  of the assertion (two synchronizer stages, one edge for a first stage that
+  resolves late, and the acknowledge flop). The next word starts at the
+  fourth ``pclk`` edge after the assertion at the earliest, and it finishes
+  on the acknowledge as sampled at the third edge or later, at least 10 ns
+  after the assertion, so it never finishes on the cut word's.
 
 Crossings
 ---------

@@ -508,9 +508,11 @@ Resets
        cleared; core copy of ``CONTROL`` back to 0x3 until the next handshake
        delivers the register; sweep after release
      - ``CONTROL`` kept; from at most 3 ``pclk`` cycles after the fall until
-       the first status word after the release, at most 12 ``pclk`` cycles
-       after the rise, ``STATUS`` and ``TRAIN_COUNT`` reads and ``COMMAND``
-       writes end at once with ``apb_pslverr`` high and change nothing; a
+       the first status word after the release, ``STATUS`` and
+       ``TRAIN_COUNT`` reads and ``COMMAND`` writes end at once with
+       ``apb_pslverr`` high and change nothing; that word comes at most 12
+       ``pclk`` cycles after the rise, or at most 15 when the reset falls less
+       than 11 ``pclk`` cycles after the rise of an earlier core reset; a
        waiting ``COMMAND`` write ends with ``apb_pslverr``
    * - ``presetn`` alone
      - keeps training with the configuration last received, and takes 0x3

@@ -380,6 +380,12 @@ read only under a valid or handshake flop that the reset clears.
   that arrives before the rise has come back holds ``core_up`` high until it
   has. The ``pclk`` side therefore sees each rise and fall once, and a word
   that it drops because the core went down was never taken after the reset.
+  Holding costs one more trip of ``core_up`` to the ``pclk`` side and back.
+  With every crossing wire at its 1.111 ns bound, the first status word
+  after such a reset comes at most 73.3 ns (15 ``pclk`` cycles) after the
+  rise, against 59.4 ns (12 cycles) otherwise. Only a reset that falls less
+  than 55 ns after the rise of an earlier one can meet a rise that has not
+  come back.
   After the fall has come back, the core reads the request one edge after
   the link, because the ``pclk`` side can raise it at the edge at which it
   sees the core go down.

@@ -42,17 +42,19 @@ module handshake_tb;
   // SKEW INJECTION
   // The request synchronizer's output is held one clk_core cycle behind its last stage, as if it had resolved a
   // cycle later than the reset state's synchronizer. This is the only reach inside the design, and the core
-  // reset trials (+core_resets and +reset_bursts) run without it.
+  // reset trials (+core_resets, +reset_bursts and +reset_figures) run without it.
   logic request_seen_late = 1'b0;
   bit core_reset_trials = 1'b0;
   bit reset_bursts = 1'b0;
+  bit reset_figures = 1'b0;
 
   always @(posedge clk_core) request_seen_late <= dut.u_cdc_handshake.u_request_sync.stage2;
 
   initial begin
     core_reset_trials = $test$plusargs("core_resets");
     reset_bursts = $test$plusargs("reset_bursts");
-    if (!core_reset_trials && !reset_bursts)
+    reset_figures = $test$plusargs("reset_figures");
+    if (!core_reset_trials && !reset_bursts && !reset_figures)
       force dut.u_cdc_handshake.request_seen = request_seen_late;
   end
 
@@ -452,6 +454,287 @@ module handshake_tb;
     end
   endtask
 
+  // RESET FIGURES
+  // pclk edges are counted from a change of rst_core_n, the first rising edge after it being edge 1. A read set up
+  // at edge n is in its access phase from n+1 and samples apb_pready and apb_pslverr at n+2, so it counts at
+  // n+2. Reads counted at edge 3 or later after the first fall, and earlier than 30 ns after the first rise, must
+  // end with pslverr. After the last rise the reads are steered so that one counts at edge 12, and it must end
+  // without pslverr. Every change of rst_core_n lies 5 ps off the 10 ps grid, so none meets a pclk edge.
+  localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
+  localparam int FALL_EDGE = 3;
+  localparam int RISE_EDGE = 12;
+  localparam realtime FALL_WINDOW = 30.0;       // after the first rise
+  localparam int READ_LIMIT_PCLK = 40;          // after the last rise
+
+  // Phase and spacing steps are coarse, because every trial waits for a 320-cycle sweep and the run is held
+  // near 20 s of Icarus time.
+  localparam int SINGLE_PHASES = 5;
+  localparam realtime PAIR_STEP = 1.75;
+  localparam int PAIR_PHASES = 1;
+  localparam int RANDOM_BURSTS = 13;
+  int pulse_count = 0;
+  realtime pulse_start [0:2];                   // from the first fall
+  realtime pulse_width [0:2];
+  int pulses_low = 0;
+  bit burst_done = 1'b0;
+  int fall_count = -1;
+  realtime fall_after_core = 0.0;
+  realtime first_rise_time = 0.0;
+  bit first_rise_seen = 1'b0;
+  int rise_count = -1;
+  realtime core_edge_time = 0.0;
+  int figure_trials = 0;
+  int figure_failures = 0;
+  int fall_reads = 0;
+  int worst_clean_edge = 0;
+  int worst_error_edge = 0;
+  string worst_clean_shape = "";
+
+  always @(posedge clk_core) core_edge_time = $realtime;
+
+  always @(negedge rst_core_n) begin
+    if (fall_count < 0) begin
+      fall_count = pclk_edges;
+      fall_after_core = $realtime - core_edge_time;
+    end
+  end
+
+  always @(posedge rst_core_n) begin
+    if (!first_rise_seen) begin
+      first_rise_seen = 1'b1;
+      first_rise_time = $realtime;
+    end
+    rise_count = pclk_edges;
+  end
+
+  // The pulses of a burst may overlap, and the port stays low while any of them is.
+  task automatic core_pulse(realtime start, realtime width);
+    #start;
+    pulses_low++;
+    rst_core_n = 1'b0;
+    #width;
+    pulses_low--;
+    if (pulses_low == 0)
+      rst_core_n = 1'b1;
+  endtask
+
+  // Entered DRIVE_DELAY after a pclk edge, and left DRIVE_DELAY after the edge that ends the read.
+  task automatic status_read(output int read_edge, output realtime read_time, output bit error, output bit waited);
+    bit ready;
+    int cycles;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDRESS_STATUS;
+    @(posedge pclk);
+    #DRIVE_DELAY;
+    apb_penable = 1'b1;
+    cycles = 0;
+    do begin
+      @(negedge pclk);
+      read_edge = pclk_edges + 1;
+      ready = apb_pready === 1'b1;
+      error = apb_pslverr === 1'b1;
+      @(posedge pclk);
+      read_time = $realtime;
+      cycles++;
+    end while (!ready && cycles < RECORD_LIMIT_PCLK);
+    waited = cycles > 1;
+    #DRIVE_DELAY;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic figure_trial(string shape, realtime offset);
+    int read_edge;
+    realtime read_time;
+    bit error;
+    bit waited;
+    bit rise_checked;
+    bit fall_checked;
+    int clean_from;
+    int error_edge;
+    int failures;
+    string reads;
+
+    fall_count = -1;
+    first_rise_seen = 1'b0;
+    rise_count = -1;
+    burst_done = 1'b0;
+    failures = 0;
+    rise_checked = 1'b0;
+    fall_checked = 1'b0;
+    clean_from = -1;
+    error_edge = 0;
+    reads = "";
+
+    // reference read, ending at the edge before the fall
+    @(posedge pclk);
+    #DRIVE_DELAY;
+    status_read(read_edge, read_time, error, waited);
+    if (error) begin
+      $display("ERROR: %s: STATUS read before the reset ended with pslverr", shape);
+      failures++;
+    end
+
+    fork
+      begin
+        #(offset - DRIVE_DELAY);
+        fork
+          if (pulse_count > 0) core_pulse(pulse_start[0], pulse_width[0]);
+          if (pulse_count > 1) core_pulse(pulse_start[1], pulse_width[1]);
+          if (pulse_count > 2) core_pulse(pulse_start[2], pulse_width[2]);
+        join
+        burst_done = 1'b1;
+      end
+      begin
+        apb_psel = 1'b0;
+        repeat (FALL_EDGE - 2) @(posedge pclk);
+        #DRIVE_DELAY;
+        while (!rise_checked || clean_from < 0) begin
+
+          // one idle cycle puts a read on edge 12 after the last rise, once edge 3 after the fall has been read
+          if (burst_done && pclk_edges + 2 > fall_count + FALL_EDGE && pclk_edges + 2 <= rise_count + RISE_EDGE &&
+              (rise_count + RISE_EDGE - pclk_edges) % 2 == 1) begin
+            apb_psel = 1'b0;
+            @(posedge pclk);
+            #DRIVE_DELAY;
+          end
+
+          status_read(read_edge, read_time, error, waited);
+          if (error)
+            reads = {reads, $sformatf(" %0de", read_edge - fall_count)};
+          else
+            reads = {reads, $sformatf(" %0d", read_edge - fall_count)};
+          if (waited) begin
+            $display("ERROR: %s: STATUS read at pclk edge %0d after the fall held apb_pready low", shape,
+                     read_edge - fall_count);
+            failures++;
+          end
+
+          // fall
+          if (read_edge - fall_count >= FALL_EDGE && (!first_rise_seen || read_time < first_rise_time + FALL_WINDOW))
+          begin
+            fall_reads++;
+            fall_checked |= read_edge - fall_count == FALL_EDGE;
+            if (!error) begin
+              $display("ERROR: %s: STATUS read at pclk edge %0d after the fall ended without pslverr", shape,
+                       read_edge - fall_count);
+              failures++;
+            end
+          end
+
+          // rise
+          if (burst_done && read_edge > rise_count) begin
+            if (error) begin
+              clean_from = -1;
+              error_edge = read_edge - rise_count;
+            end
+            else if (clean_from < 0)
+              clean_from = read_edge - rise_count;
+            if (!rise_checked && read_edge - rise_count >= RISE_EDGE) begin
+              rise_checked = 1'b1;
+              if (error) begin
+                $display("ERROR: %s: STATUS read at pclk edge %0d after the last rise ended with pslverr", shape,
+                         read_edge - rise_count);
+                failures++;
+              end
+            end
+            if (read_edge - rise_count >= READ_LIMIT_PCLK)
+              break;
+          end
+        end
+        apb_psel = 1'b0;
+      end
+    join
+
+    // sweep end
+    wait (retire_ready === 1'b1);
+    repeat (4) @(posedge pclk);
+
+    figure_trials++;
+    if (!fall_checked) begin
+      $display("ERROR: %s: no STATUS read at pclk edge %0d after the fall", shape, FALL_EDGE);
+      failures++;
+    end
+    if (clean_from < 0) begin
+      $display("ERROR: %s: no STATUS read without pslverr within %0d pclk edges of the last rise", shape,
+               READ_LIMIT_PCLK);
+      failures++;
+    end
+    else if (clean_from > worst_clean_edge) begin
+      worst_clean_edge = clean_from;
+      worst_error_edge = error_edge;
+      worst_clean_shape = shape;
+    end
+    if (failures > 0) begin
+      $display("ERROR: %s: fall %0.3f ns after a clk_core edge, last rise before pclk edge %0d after the fall", shape,
+               fall_after_core, rise_count + 1 - fall_count);
+      $display("ERROR: %s: reads by pclk edge after the fall (e for pslverr):%s", shape, reads);
+    end
+    else begin
+      $display("%s: fall %0.3f ns after a clk_core edge, first STATUS read without pslverr at pclk edge %0d after the last rise",
+               shape, fall_after_core, clean_from);
+    end
+    figure_failures += failures;
+  endtask
+
+  task automatic figure_burst(realtime offset);
+    string shape;
+    shape = $sformatf("core reset of %0.3f ns", pulse_width[0]);
+    for (int i = 1; i < pulse_count; i++)
+      shape = {shape, $sformatf(", %0.3f ns falling %0.3f ns after the first", pulse_width[i], pulse_start[i])};
+    figure_trial($sformatf("%s, first fall %0.3f ns after a pclk edge", shape, offset), offset);
+  endtask
+
+  task automatic reset_figures_run();
+    realtime single_widths [0:3];
+    realtime pair_phases [0:2];
+    realtime gap;
+
+    // single resets
+    single_widths[0] = 0.3;
+    single_widths[1] = 1.0;
+    single_widths[2] = 3.0;
+    single_widths[3] = 20.0;
+    pulse_count = 1;
+    pulse_start[0] = 0.0;
+    for (int width = 0; width < 4; width++) begin
+      for (int phase = 0; phase < SINGLE_PHASES; phase++) begin
+        pulse_width[0] = single_widths[width];
+        figure_burst(0.125 + phase * 2 * APB_HALF / SINGLE_PHASES);
+      end
+    end
+
+    // pairs
+    pair_phases[0] = 0.125;
+    pair_phases[1] = 1.835;
+    pair_phases[2] = 3.545;
+    pulse_count = 2;
+    pulse_width[0] = 3.1;
+    for (int phase = 0; phase < PAIR_PHASES; phase++) begin
+      for (int second = 0; second < 2; second++) begin
+        for (int step = 0; 2.0 + step * PAIR_STEP <= 20.0; step++) begin
+          pulse_start[1] = 2.0 + step * PAIR_STEP;
+          pulse_width[1] = second == 0 ? 0.3 : 0.9;
+          figure_burst(pair_phases[phase]);
+        end
+      end
+    end
+
+    // random bursts, drawn on a 10 ps grid
+    for (int burst = 0; burst < RANDOM_BURSTS; burst++) begin
+      pulse_count = draw(1, 3);
+      pulse_start[0] = 0.0;
+      pulse_width[0] = draw(30, 400) / 100.0;
+      for (int i = 1; i < 3; i++) begin
+        gap = draw(50, 2500) / 100.0;
+        pulse_start[i] = pulse_start[i - 1] + pulse_width[i - 1] + gap;
+        pulse_width[i] = draw(30, 400) / 100.0;
+      end
+      figure_burst(draw(11, 499) / 100.0 + 0.005);
+    end
+  endtask
+
   initial begin
     #2.0;
     pclk_run = 1'b1;
@@ -471,6 +754,19 @@ module handshake_tb;
         $display("HANDSHAKE FAIL: no second COMMAND write started in a sweep after the reset bursts");
       else
         $display("HANDSHAKE PASS: every COMMAND write after %0d reset bursts executed once and in order", BURSTS);
+      $finish;
+    end
+
+    if (reset_figures) begin
+      reset_figures_run();
+      $display("%0d core reset trials: %0d STATUS reads checked from pclk edge %0d after the fall, the latest first read without pslverr at pclk edge %0d after the last rise, the read before it at edge %0d (%s)",
+               figure_trials, fall_reads, FALL_EDGE, worst_clean_edge, worst_error_edge, worst_clean_shape);
+      if (figure_failures > 0)
+        $display("HANDSHAKE FAIL: %0d faults against the core reset figures in %0d trials, worst first clean read at pclk edge %0d of %0d",
+                 figure_failures, figure_trials, worst_clean_edge, RISE_EDGE);
+      else
+        $display("HANDSHAKE PASS: STATUS reads met the core reset figures in %0d trials, worst first clean read at pclk edge %0d of %0d",
+                 figure_trials, worst_clean_edge, RISE_EDGE);
       $finish;
     end
 

@@ -455,46 +455,68 @@ module handshake_tb;
   endtask
 
   // RESET FIGURES
-  // pclk edges are counted from a change of rst_core_n, the first rising edge after it being edge 1. A read set up
-  // at edge n is in its access phase from n+1 and samples apb_pready and apb_pslverr at n+2, so it counts at
-  // n+2. Reads counted at edge 3 or later after the first fall, and earlier than 30 ns after the first rise, must
-  // end with pslverr. After the last rise the reads are steered so that one counts at edge 12, and it must end
-  // without pslverr. Every change of rst_core_n lies 5 ps off the 10 ps grid, so none meets a pclk edge.
+  // A read set up after pclk edge n samples apb_pready and apb_pslverr just before edge n+2, and is counted at
+  // that edge. Reads counted 15 ns or more after the first fall, and earlier than 30 ns after the first rise, must
+  // end with pslverr. Reads counted 60 ns or more after the last rise must end without it, or 75 ns when the last
+  // fall came less than 55 ns after the rise before it. The reads are steered so that one is counted at the first
+  // edge of each bound. Every change of rst_core_n lies 5 ps off the 10 ps grid, so none meets a pclk edge.
   localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
-  localparam int FALL_EDGE = 3;
-  localparam int RISE_EDGE = 12;
+  localparam realtime PCLK_PERIOD = 2 * APB_HALF;
+  localparam realtime FALL_BOUND = 15.0;        // after the first fall
   localparam realtime FALL_WINDOW = 30.0;       // after the first rise
+  localparam realtime RISE_BOUND = 60.0;        // after the last rise
+  localparam realtime CLOSE_RISE_BOUND = 75.0;  // after a fall close behind an earlier rise
+  localparam realtime CLOSE_FALL = 55.0;
   localparam int READ_LIMIT_PCLK = 40;          // after the last rise
 
-  // Phase and spacing steps are coarse, because every trial waits for a 320-cycle sweep and the run is held
-  // near 20 s of Icarus time.
+  // Every trial waits for a 320-cycle sweep, so the steps are coarse and the pair spacings take the two pclk
+  // phases in turn, to keep the run near 20 s of Icarus time.
   localparam int SINGLE_PHASES = 5;
-  localparam realtime PAIR_STEP = 1.75;
-  localparam int PAIR_PHASES = 1;
+  localparam realtime PAIR_STEP = 0.5;
   localparam int RANDOM_BURSTS = 13;
   int pulse_count = 0;
   realtime pulse_start [0:2];                   // from the first fall
   realtime pulse_width [0:2];
   int pulses_low = 0;
   bit burst_done = 1'b0;
+  realtime pclk_edge_time = 0.0;
+  realtime core_edge_time = 0.0;
+
+  // port edges of the trial
   int fall_count = -1;
+  int fall_edge = 0;
   realtime fall_after_core = 0.0;
   realtime first_rise_time = 0.0;
   bit first_rise_seen = 1'b0;
+  realtime last_rise_time = 0.0;
   int rise_count = -1;
-  realtime core_edge_time = 0.0;
+  int rise_edge = 0;
+  bit close_fall = 1'b0;
+  realtime rise_bound = RISE_BOUND;
+
+  // results, by bound (60 ns, 75 ns)
   int figure_trials = 0;
   int figure_failures = 0;
   int fall_reads = 0;
-  int worst_clean_edge = 0;
-  int worst_error_edge = 0;
-  string worst_clean_shape = "";
+  int bound_trials [0:1];
+  realtime worst_clean_time [0:1];
+  int worst_clean_edge [0:1];
+  string worst_clean_shape [0:1];
+
+  always @(posedge pclk) pclk_edge_time = $realtime;
 
   always @(posedge clk_core) core_edge_time = $realtime;
 
+  // first pclk edge at or after a moment, by count
+  function automatic int edge_at(realtime moment);
+    return pclk_edges + $rtoi($ceil((moment - pclk_edge_time) / PCLK_PERIOD - 0.0001));
+  endfunction
+
   always @(negedge rst_core_n) begin
+    close_fall = $realtime - last_rise_time < CLOSE_FALL;
     if (fall_count < 0) begin
       fall_count = pclk_edges;
+      fall_edge = edge_at($realtime + FALL_BOUND);
       fall_after_core = $realtime - core_edge_time;
     end
   end
@@ -504,7 +526,10 @@ module handshake_tb;
       first_rise_seen = 1'b1;
       first_rise_time = $realtime;
     end
+    last_rise_time = $realtime;
     rise_count = pclk_edges;
+    rise_bound = close_fall ? CLOSE_RISE_BOUND : RISE_BOUND;
+    rise_edge = edge_at($realtime + rise_bound);
   end
 
   // The pulses of a burst may overlap, and the port stays low while any of them is.
@@ -549,10 +574,12 @@ module handshake_tb;
     realtime read_time;
     bit error;
     bit waited;
-    bit rise_checked;
-    bit fall_checked;
+    bit fall_landed;
+    bit rise_landed;
+    int target;
     int clean_from;
-    int error_edge;
+    realtime clean_time;
+    int bound;
     int failures;
     string reads;
 
@@ -561,10 +588,10 @@ module handshake_tb;
     rise_count = -1;
     burst_done = 1'b0;
     failures = 0;
-    rise_checked = 1'b0;
-    fall_checked = 1'b0;
+    fall_landed = 1'b0;
+    rise_landed = 1'b0;
     clean_from = -1;
-    error_edge = 0;
+    clean_time = 0.0;
     reads = "";
 
     // reference read, ending at the edge before the fall
@@ -588,13 +615,15 @@ module handshake_tb;
       end
       begin
         apb_psel = 1'b0;
-        repeat (FALL_EDGE - 2) @(posedge pclk);
+        wait (fall_count >= 0);
+        @(posedge pclk);
         #DRIVE_DELAY;
-        while (!rise_checked || clean_from < 0) begin
+        read_edge = 0;
+        while (!burst_done || read_edge < rise_edge || clean_from < 0) begin
 
-          // one idle cycle puts a read on edge 12 after the last rise, once edge 3 after the fall has been read
-          if (burst_done && pclk_edges + 2 > fall_count + FALL_EDGE && pclk_edges + 2 <= rise_count + RISE_EDGE &&
-              (rise_count + RISE_EDGE - pclk_edges) % 2 == 1) begin
+          // one idle cycle puts the next read on the first edge of a bound
+          target = pclk_edges + 2 <= fall_edge ? fall_edge : burst_done ? rise_edge : 0;
+          if (target >= pclk_edges + 2 && (target - pclk_edges) % 2 == 1) begin
             apb_psel = 1'b0;
             @(posedge pclk);
             #DRIVE_DELAY;
@@ -612,10 +641,9 @@ module handshake_tb;
           end
 
           // fall
-          if (read_edge - fall_count >= FALL_EDGE && (!first_rise_seen || read_time < first_rise_time + FALL_WINDOW))
-          begin
+          if (read_edge >= fall_edge && (!first_rise_seen || read_time < first_rise_time + FALL_WINDOW)) begin
             fall_reads++;
-            fall_checked |= read_edge - fall_count == FALL_EDGE;
+            fall_landed |= read_edge == fall_edge;
             if (!error) begin
               $display("ERROR: %s: STATUS read at pclk edge %0d after the fall ended without pslverr", shape,
                        read_edge - fall_count);
@@ -625,19 +653,17 @@ module handshake_tb;
 
           // rise
           if (burst_done && read_edge > rise_count) begin
-            if (error) begin
+            if (error)
               clean_from = -1;
-              error_edge = read_edge - rise_count;
-            end
-            else if (clean_from < 0)
+            else if (clean_from < 0) begin
               clean_from = read_edge - rise_count;
-            if (!rise_checked && read_edge - rise_count >= RISE_EDGE) begin
-              rise_checked = 1'b1;
-              if (error) begin
-                $display("ERROR: %s: STATUS read at pclk edge %0d after the last rise ended with pslverr", shape,
-                         read_edge - rise_count);
-                failures++;
-              end
+              clean_time = read_time - last_rise_time;
+            end
+            rise_landed |= read_edge == rise_edge;
+            if (read_edge >= rise_edge && error) begin
+              $display("ERROR: %s: STATUS read %0.3f ns after the last rise (pclk edge %0d) ended with pslverr", shape,
+                       read_time - last_rise_time, read_edge - rise_count);
+              failures++;
             end
             if (read_edge - rise_count >= READ_LIMIT_PCLK)
               break;
@@ -652,8 +678,16 @@ module handshake_tb;
     repeat (4) @(posedge pclk);
 
     figure_trials++;
-    if (!fall_checked) begin
-      $display("ERROR: %s: no STATUS read at pclk edge %0d after the fall", shape, FALL_EDGE);
+    bound = close_fall;
+    bound_trials[bound]++;
+    if (!fall_landed) begin
+      $display("ERROR: %s: no STATUS read at pclk edge %0d after the fall, the first %0.0f ns after it", shape,
+               fall_edge - fall_count, FALL_BOUND);
+      failures++;
+    end
+    if (!rise_landed) begin
+      $display("ERROR: %s: no STATUS read at pclk edge %0d after the last rise, the first %0.0f ns after it", shape,
+               rise_edge - rise_count, rise_bound);
       failures++;
     end
     if (clean_from < 0) begin
@@ -661,19 +695,19 @@ module handshake_tb;
                READ_LIMIT_PCLK);
       failures++;
     end
-    else if (clean_from > worst_clean_edge) begin
-      worst_clean_edge = clean_from;
-      worst_error_edge = error_edge;
-      worst_clean_shape = shape;
+    else if (clean_time > worst_clean_time[bound]) begin
+      worst_clean_time[bound] = clean_time;
+      worst_clean_edge[bound] = clean_from;
+      worst_clean_shape[bound] = shape;
     end
     if (failures > 0) begin
-      $display("ERROR: %s: fall %0.3f ns after a clk_core edge, last rise before pclk edge %0d after the fall", shape,
-               fall_after_core, rise_count + 1 - fall_count);
+      $display("ERROR: %s: fall %0.3f ns after a clk_core edge, last rise before pclk edge %0d after the fall, bounds at pclk edges %0d and %0d after the fall",
+               shape, fall_after_core, rise_count + 1 - fall_count, fall_edge - fall_count, rise_edge - fall_count);
       $display("ERROR: %s: reads by pclk edge after the fall (e for pslverr):%s", shape, reads);
     end
     else begin
-      $display("%s: fall %0.3f ns after a clk_core edge, first STATUS read without pslverr at pclk edge %0d after the last rise",
-               shape, fall_after_core, clean_from);
+      $display("%s: fall %0.3f ns after a clk_core edge, first STATUS read without pslverr %0.3f ns after the last rise (pclk edge %0d), bound %0.0f ns",
+               shape, fall_after_core, clean_time, clean_from, rise_bound);
     end
     figure_failures += failures;
   endtask
@@ -688,8 +722,15 @@ module handshake_tb;
 
   task automatic reset_figures_run();
     realtime single_widths [0:3];
-    realtime pair_phases [0:2];
+    realtime pair_phases [0:1];
     realtime gap;
+
+    for (int bound = 0; bound < 2; bound++) begin
+      bound_trials[bound] = 0;
+      worst_clean_time[bound] = 0.0;
+      worst_clean_edge[bound] = 0;
+      worst_clean_shape[bound] = "none";
+    end
 
     // single resets
     single_widths[0] = 0.3;
@@ -701,24 +742,19 @@ module handshake_tb;
     for (int width = 0; width < 4; width++) begin
       for (int phase = 0; phase < SINGLE_PHASES; phase++) begin
         pulse_width[0] = single_widths[width];
-        figure_burst(0.125 + phase * 2 * APB_HALF / SINGLE_PHASES);
+        figure_burst(0.125 + phase * PCLK_PERIOD / SINGLE_PHASES);
       end
     end
 
     // pairs
     pair_phases[0] = 0.125;
     pair_phases[1] = 1.835;
-    pair_phases[2] = 3.545;
     pulse_count = 2;
     pulse_width[0] = 3.1;
-    for (int phase = 0; phase < PAIR_PHASES; phase++) begin
-      for (int second = 0; second < 2; second++) begin
-        for (int step = 0; 2.0 + step * PAIR_STEP <= 20.0; step++) begin
-          pulse_start[1] = 2.0 + step * PAIR_STEP;
-          pulse_width[1] = second == 0 ? 0.3 : 0.9;
-          figure_burst(pair_phases[phase]);
-        end
-      end
+    pulse_width[1] = 0.3;
+    for (int step = 0; 5.0 + step * PAIR_STEP <= 20.0; step++) begin
+      pulse_start[1] = 5.0 + step * PAIR_STEP;
+      figure_burst(pair_phases[step % 2]);
     end
 
     // random bursts, drawn on a 10 ps grid
@@ -759,14 +795,20 @@ module handshake_tb;
 
     if (reset_figures) begin
       reset_figures_run();
-      $display("%0d core reset trials: %0d STATUS reads checked from pclk edge %0d after the fall, the latest first read without pslverr at pclk edge %0d after the last rise, the read before it at edge %0d (%s)",
-               figure_trials, fall_reads, FALL_EDGE, worst_clean_edge, worst_error_edge, worst_clean_shape);
+      $display("%0d core reset trials: %0d STATUS reads checked for pslverr from %0.0f ns after the first fall",
+               figure_trials, fall_reads, FALL_BOUND);
+      $display("%0d trials with the %0.0f ns bound: latest first read without pslverr %0.3f ns after the last rise, at pclk edge %0d (%s)",
+               bound_trials[0], RISE_BOUND, worst_clean_time[0], worst_clean_edge[0], worst_clean_shape[0]);
+      $display("%0d trials with the %0.0f ns bound: latest first read without pslverr %0.3f ns after the last rise, at pclk edge %0d (%s)",
+               bound_trials[1], CLOSE_RISE_BOUND, worst_clean_time[1], worst_clean_edge[1], worst_clean_shape[1]);
       if (figure_failures > 0)
-        $display("HANDSHAKE FAIL: %0d faults against the core reset figures in %0d trials, worst first clean read at pclk edge %0d of %0d",
-                 figure_failures, figure_trials, worst_clean_edge, RISE_EDGE);
+        $display("HANDSHAKE FAIL: %0d faults against the core reset figures in %0d trials", figure_failures,
+                 figure_trials);
+      else if (bound_trials[0] == 0 || bound_trials[1] == 0)
+        $display("HANDSHAKE FAIL: the core reset trials missed one of the two bounds after the rise");
       else
-        $display("HANDSHAKE PASS: STATUS reads met the core reset figures in %0d trials, worst first clean read at pclk edge %0d of %0d",
-                 figure_trials, worst_clean_edge, RISE_EDGE);
+        $display("HANDSHAKE PASS: STATUS reads met the core reset figures in %0d trials, latest first clean read %0.3f ns of %0.0f and %0.3f ns of %0.0f after the last rise",
+                 figure_trials, worst_clean_time[0], RISE_BOUND, worst_clean_time[1], CLOSE_RISE_BOUND);
       $finish;
     end
 

@@ -264,8 +264,9 @@ with its damaged-database case, `signoff run --early` on the placed database,
 the four-state Icarus run with its fault case, and the handshake run
 (`tests/handshake/run_handshake.sh`: a short `presetn` against a request
 synchronizer held one cycle late, short core resets around `COMMAND`
-writes, and bursts of short core and `presetn` resets before `COMMAND` and
-`CONTROL` writes in the sweep). Beside them it builds the
+writes, bursts of short core and `presetn` resets before `COMMAND` and
+`CONTROL` writes in the sweep, and `STATUS` reads held to the `apb_pslverr`
+bounds after a core reset falls and rises). Beside them it builds the
 1.0 GHz grade in `build/1ghz` through its floorplan and scan flop swap, and
 runs `signoff run signoff/rambutan_scl_1ghz.toml --early` on that database.
 The grade shares the 900 MHz outline and floorplan, so CI places only the

@@ -24,16 +24,16 @@ rambutan_scl_1ghz,bench_fetch_latency_cycles,2
 rambutan_scl_1ghz,bench_retire_to_update_cycles,7
 rambutan_scl_1ghz,bench_workload_end_ns,11585
 rambutan_scl_1ghz,bench_workload_start_ns,475
-rambutan_scl_1ghz,cell_area_um2,7683.6
+rambutan_scl_1ghz,cell_area_um2,7566.09
 rambutan_scl_1ghz,core_area_um2,14115.4
 rambutan_scl_1ghz,die_area_um2,15189
-rambutan_scl_1ghz,excepted_endpoints,14337
+rambutan_scl_1ghz,excepted_endpoints,14333
 rambutan_scl_1ghz,exceptions,11
-rambutan_scl_1ghz,hold_slack_ns,0.008082
+rambutan_scl_1ghz,hold_slack_ns,0.008843
 rambutan_scl_1ghz,max_delays_ns,1
 rambutan_scl_1ghz,period_ns,1
-rambutan_scl_1ghz,power_mw,68.0772
-rambutan_scl_1ghz,setup_slack_ns,0.010787
-rambutan_scl_1ghz,synth_cells,40062
-rambutan_scl_1ghz,timed_endpoints,43072
-rambutan_scl_1ghz,wire_length_um,465703
+rambutan_scl_1ghz,power_mw,67.5913
+rambutan_scl_1ghz,setup_slack_ns,0.009511
+rambutan_scl_1ghz,synth_cells,39878
+rambutan_scl_1ghz,timed_endpoints,43062
+rambutan_scl_1ghz,wire_length_um,458031

@@ -7,17 +7,18 @@ core. Each instance is a flat ASAP7 block of 154.548 x 98.280 um with a
 behaviour at the ports is given in the Rambutan-SCL interface. These notes
 cover what the core's top must provide and what it can expect.
 
-The handshake repair (RTL 179cb72, record "Handshake repair") changed
-``cdc_handshake`` and ``apb_regs``, and both grades were laid out again from
-clean clones of 179cb72. Runs repair-900 (900 MHz) and repair-1ghz (1.0 GHz)
-were stopped in routing. Runs repair-900b and repair-1ghz-b followed on the
-flow that places at density 0.65 (commit 3c5d1c5), and their final databases
-were built with the flow of ec58d0e, which includes the clock slew and port
-clock ECOs. Both reached SIGNOFF PASS, and every own check of ``make
-signoff`` passed in both. Figures that name one of these runs were taken on
-the new layout. Figures that name run close-320 (recorded in "Closure pass
-at BIAS_DEPTH 320") were taken on a database before release 1.0, with
-another clock tree, and have not been measured again.
+The link repair (RTL 0b1d16f, record "Link repair") changed
+``cdc_handshake``, and both grades were laid out again from empty build
+folders with the flow of the handshake repair (ec58d0e), in runs link-900
+(900 MHz) and link-1ghz (1.0 GHz). Figures that name one of these runs were
+taken on the new layout. Sign-off gave SIGNOFF PASS in both, with 30 checks
+passed and four not applicable, and every own check of ``make signoff``
+passed in both (``views``, ``scan_shift``, ``scan_shift_reset_fault``,
+``four_state``, ``handshake``, ``backend_reports``, ``record``,
+``views_power`` and ``model_test``). Figures that name run close-320
+(recorded in "Closure pass at BIAS_DEPTH 320") were taken on a database
+before release 1.0, with another clock tree, and have not been measured
+again.
 
 Outline and pins
 ----------------
@@ -99,10 +100,10 @@ The die is 154.548 x 98.280 um with a 2.16 um margin around a core of
 The layers and sides come from ``flow/config.mk`` (``PIN_LAYERS_*``,
 ``PIN_DEPTH``) and the PINS section of ``flow/floorplan.tcl``. The table
 was taken with ``flow/pin_map.tcl`` (``PIN_MAP_DEF=... make tcl
-TCL=flow/pin_map.tcl``) from the final DEF of run repair-900b, and agrees
+TCL=flow/pin_map.tcl``) from the final DEF of run link-900, and agrees
 with those settings. Pins are placed only by the floorplan stage, so routing
-does not move them. The final DEF of repair-1ghz-b gave the same table, as
-did the routed DEF of signoff-320e.
+does not move them. The final DEF of link-1ghz gave the same table, as did
+the routed DEF of signoff-320e.
 
 Port budgets
 ------------
@@ -128,42 +129,42 @@ earlier than that arrival.
      - ``clk_core``
      - 450 ps input
      - 4,000 ps
-     - 99.8 / 14.6
+     - 114.0 / 23.7
    * - ``fetch_out_*``
      - ``clk_core``
      - 500 ps output
      - 4,000 ps
-     - 73.7 / 60.6
+     - 138.7 / 55.2
    * - ``retire0_*``, ``retire1_*``
      - ``clk_core``
      - 560 ps input
      - 4,000 ps
-     - 34.7 / 10.1
+     - 35.4 / 20.1
    * - ``retire_ready``
      - ``clk_core``
      - 500 ps output
      - 4,000 ps
-     - 107.4 / 100.0
+     - 167.2 / 126.9
    * - ``update_valid``, ``update_record``
      - ``clk_core``
      - 600 ps output
      - 4,000 ps
-     - 57.1 / 62.9
+     - 52.0 / 52.5
    * - ``apb_*``
      - ``pclk``
      - 2,000 ps (40% of 5 ns)
      - 4,000 ps (40% of 10 ns)
-     - 213.7 / 21.6
+     - 378.7 / 22.6
    * - ``scan_in``
      - ``clk_core``
      - 444 ps (40% of 1,111 ps)
      - 4,000 ps
-     - 168.1 / 16.4
+     - 233.9 / 19.3
    * - ``scan_out``
      - ``clk_core``
      - 444 ps
      - 4,000 ps
-     - 185.8 / 84.0
+     - 282.4 / 90.2
    * - ``scan_en``, ``test_mode``
      - ``clk_core``
      - 444 ps, held at 0
@@ -175,13 +176,14 @@ earlier than that arrival.
      - asynchronous
      -
 
-The slacks are the worst over each group's paths in run repair-900b, from
+The slacks are the worst over each group's paths in run link-900, from
 the timing record (``make record``, ``ports_func_SS.rpt`` and
-``ports_func_FF.rpt``) on sign-off's own extraction. The APB group holds a
-flow-through from ``apb_paddr`` to ``apb_pslverr``, because the response is
-decoded from the inputs in the access cycle, so 40% outside on each side
-leaves the block 20% of the ``pclk`` period. In ``shift`` that path kept
-1,214 ps at SS (sign-off), and the hold slacks are those of ``func``.
+``ports_func_FF.rpt``) on sign-off's own extraction. The APB group holds
+flow-through paths from the inputs to ``apb_pslverr`` and ``apb_prdata``,
+because the response is decoded from the inputs in the access cycle, so 40%
+outside on each side leaves the block 20% of the ``pclk`` period. In
+``shift`` the worst of them (``apb_pwrite`` to ``apb_prdata[26]``) kept
+1,379 ps at SS (sign-off), and the hold slacks are those of ``func``.
 
 Clock
 -----
@@ -200,46 +202,46 @@ show how the port registers spread around it.
 .. list-table::
    :header-rows: 1
 
-   * - ``clk_core`` arrival (ps), run repair-900b
+   * - ``clk_core`` arrival (ps), run link-900
      - SS
      - TT
      - FF
    * - mean over the registers (sign-off, midway between early and late)
-     - 305.7
-     - 224.5
-     - 179.5
+     - 295.9
+     - 217.1
+     - 173.7
    * - ``pclk``, mean over the registers (sign-off)
-     - 150.0
-     - 107.3
-     - 84.0
+     - 156.5
+     - 112.0
+     - 87.5
    * - input port registers, min / mean / max
-     - 309.0 / 325.4 / 374.6
-     - 225.3 / 238.9 / 291.5
-     - 178.9 / 190.9 / 243.9
+     - 290.6 / 308.5 / 363.9
+     - 213.0 / 226.9 / 284.6
+     - 170.4 / 181.8 / 239.5
    * - output port registers, min / mean / max
-     - 319.6 / 328.1 / 374.9
-     - 234.4 / 241.3 / 291.9
-     - 186.8 / 193.0 / 244.3
+     - 299.5 / 309.8 / 368.2
+     - 219.3 / 227.1 / 287.8
+     - 175.1 / 181.6 / 242.0
    * - scan port registers, min / mean / max
-     - 313.5 / 334.9 / 375.4
-     - 228.8 / 247.6 / 292.3
-     - 181.7 / 199.1 / 244.8
+     - 302.8 / 318.7 / 327.7
+     - 222.0 / 233.2 / 239.8
+     - 176.7 / 186.0 / 191.4
    * - SRAM clock pins, mean
-     - 298.7
-     - 220.5
-     - 177.8
+     - 277.8
+     - 203.7
+     - 163.1
    * - SRAM lead on the mean of all registers
-     - 32.5
-     - 22.0
-     - 15.5
+     - 43.0
+     - 31.0
+     - 24.1
    * - all ``clk_core`` registers, mean and spread
-     - 331.2, 197.0
-     - 242.4, 135.0
-     - 193.3, 101.0
+     - 320.8, 108.4
+     - 234.7, 102.8
+     - 187.3, 98.4
    * - port register skew (sign-off, limit 55.55)
-     - 45.9
-     - 49.6
-     - 50.1
+     - 48.9
+     - 52.6
+     - 53.3
 
 Only the first two rows are sign-off's. The rest come from the project's
 clock report on the final database with its extracted parasitics, which
@@ -296,18 +298,18 @@ Test
   ``scan_out`` leaves 4,000 ps outside.
 - Only the shift itself is constrained and simulated. Capture, with
   ``test_mode`` high and ``scan_en`` low, has no SDC mode and is not timed.
-- Through the bypass, the reset paths used all but 91.9 ps of their
-  1,111 ps bound at SS in repair-900b, the least setup slack of ``shift``
+- Through the bypass, the reset paths used all but 119.7 ps of their
+  1,111 ps bound at SS in link-900, the least setup slack of ``shift``
   there.
 
 The chains are stitched in the flow, so the RTL drives ``scan_out`` low and
-only the netlist carries them. The repair added two flops (``apb_up`` in
-``clk_core`` and ``snapshot_fresh`` in ``pclk``), so chains 3 and 4 now
-hold 1,191 flops each, like chains 0 to 2. The table is that of the scan
-description (``rambutan_scl_scan.txt``) that ``make views`` wrote from the
-final database of run repair-900b. The chain list of the scan stitch
-(``reports/scan_chains.txt`` in the flow folder) of runs repair-900,
-repair-1ghz and repair-1ghz-b gave the same chains:
+only the netlist carries them. The link repair added two ``clk_core``
+flops (``core_linked`` and ``link_settled``), so chains 5 and 6 now hold
+1,191 flops each and invert, like chains 0 to 4. The table is that of the
+scan description (``rambutan_scl_scan.txt``) that ``make views`` wrote from
+the final database of run link-900. The chain list of the scan stitch
+(``reports/scan_chains.txt`` in the flow folder) of runs link-900 and
+link-1ghz gave the same chains:
 
 .. list-table::
    :header-rows: 1
@@ -316,11 +318,11 @@ repair-1ghz and repair-1ghz-b gave the same chains:
      - flops each
      - inverting
      - lockup latches
-   * - 0 to 4
+   * - 0 to 6
      - 1,191
      - yes
      - 1 on chain 0
-   * - 5, 6, 7
+   * - 7
      - 1,190
      - no
      - none
@@ -337,7 +339,7 @@ reset once in mid-shift.
 .. list-table::
    :header-rows: 1
 
-   * - run on the repair-900b netlist
+   * - run on the link-900 netlist
      - result
    * - normal shift
      - 8 of 8 chains return their pattern, no reset seen, PASS
@@ -435,9 +437,9 @@ outputs hold the last line while the valid is low.
   band, between two registers of the block, so that wire is timed inside.
 - At the boundary the top has 450 ps from its clock to the west pins and
   500 ps from the east pins to its register, both against the mean arrival.
-  In repair-900b the block kept 99.8 ps of setup slack behind the west
-  pins and 73.7 ps in front of the east pins at SS, and 14.6 ps and 60.6 ps
-  of hold at FF (timing record on sign-off's extraction).
+  In link-900 the block kept 114.0 ps of setup slack behind the west pins
+  and 138.7 ps in front of the east pins at SS, and 23.7 ps and 55.2 ps of
+  hold at FF (timing record on sign-off's extraction).
 - The top's path from the instruction cache and the path on to decode each
   end or start at a register of the top, so the block adds no logic to them.
 
@@ -447,21 +449,21 @@ Power
 .. list-table::
    :header-rows: 1
 
-   * - figure, run repair-900b (sign-off, typical corner, bench workload
-       at 900 MHz)
+   * - figure, run link-900 (sign-off, typical corner, bench workload at
+       900 MHz)
      - value
    * - total power of one instance
-     - 59.7 mW
+     - 59.0 mW
    * - of which macros (4 mW each, no power model)
      - 40.1 mW
    * - clock, sequential, combinational
-     - 6.7, 4.7, 8.2 mW
+     - 6.2, 4.6, 8.1 mW
    * - leakage
      - 0.04 mW
    * - 96 instances
-     - about 5.73 W
+     - about 5.66 W
    * - static IR drop, ``VDD``
-     - 8.82 mV (1.26%), worst at loop way 2, south-east
+     - 8.83 mV (1.26%), worst at loop way 2, south-east
    * - static IR drop, ``VSS``
      - 6.67 mV (0.95%), worst at loop way 3
    * - limit, each rail
@@ -500,7 +502,7 @@ core.
 
 These match ``PDN_M9_WIDTH``, ``PDN_M9_PITCH`` and ``PDN_M9_OFFSET`` in
 ``flow/config.mk`` (0.86 um from the core edge), and are those of the pin
-map of the final DEF of run repair-900b. Inside, M8 straps of 0.1 um at
+map of the final DEF of run link-900. Inside, M8 straps of 0.1 um at
 4.32 um join the M9 straps to the rails, and M7 and M8 straps at 1.08 um
 feed the loop ways.
 
@@ -513,10 +515,10 @@ part against what is left.
 The top must connect to every strap of both nets, and feed each one along
 its length. We have not analysed how closely. As an estimate, with sign-off's
 M9 sheet resistance (0.401 ohm a square) a strap is about 157 ohm end to
-end and carries about 3 mA (85 mA over 28 straps at the power of
-repair-900b). Fed from one end only it would drop about 240 mV, far over
+end and carries about 3 mA (84 mA over 28 straps at the power of
+link-900). Fed from one end only it would drop about 240 mV, far over
 the limit. With even load and feeds every
-``p`` um along it, the drop between feeds is about 6.8 uV times ``p``
+``p`` um along it, the drop between feeds is about 6.7 uV times ``p``
 squared, so 2.7 mV at 20 um. This ignores the M8 mesh and the current
 concentrated at the loop ways.
 
@@ -571,7 +573,7 @@ its outputs. The others lie inside the block.
 In ``shift`` the two clocks come in phase from the tester, and the paths
 between them are timed as synchronous. The SRAM views are typical only, so
 their cells are derated by 10% in place of 5%. Sign-off counted 11
-exceptions in repair-900b.
+exceptions in link-900.
 
 Hand-off views
 --------------
@@ -586,9 +588,9 @@ holds none; their checksums are in the committed manifest, so sign-off
 compares them too. Each text view opens with a comment that names its
 generator.
 
-The views in ``views/`` and ``views/1ghz`` are those of runs repair-900b
-and repair-1ghz-b, which sign-off compared with the views it rebuilt from
-the same databases.
+The views in ``views/`` and ``views/1ghz`` are those of runs link-900 and
+link-1ghz, which sign-off compared with the views it rebuilt from the same
+databases.
 
 .. list-table::
    :header-rows: 1
@@ -637,13 +639,13 @@ the same databases.
 The models are written by OpenSTA's ``write_timing_model``, which has two
 limits that the top must allow for:
 
-- The models carry no OCV derate. In the model test of run repair-900b,
-  flat timing with the 5% derates put input setup 5.7 to 32.6 ps and input
-  hold 5.2 to 29.0 ps above the models, and clock-to-output 14.3 to
-  45.5 ps above them (FF to SS). The top must add these margins, or judge
+- The models carry no OCV derate. In the model test of run link-900, flat
+  timing with the 5% derates put input setup 5.7 to 29.4 ps and input hold
+  5.2 to 27.6 ps above the models, and clock-to-output 13.6 to 49.6 ps
+  above them (FF to SS). The top must add these margins, or judge
   the block's ports by flat timing.
 - Each output has one clock-to-output arc, the late one. In the same test
-  the earliest output change came up to 531 ps sooner without derates
+  the earliest output change came up to 586 ps sooner without derates
   (``apb_prdata[31]`` at SS), so hold at the top's registers behind the
   block's outputs must be judged by flat timing.
 
@@ -663,7 +665,7 @@ register-file macros (``tb/models/``) are needed with the RTL.
 Release 1.1 adds the block at 1.0 GHz (1,000 ps at SS on ``clk_core``). It
 has the same outline, pins, supplies and macro positions as the 900 MHz
 block, so either drops into the same slot. The final DEFs of runs
-repair-900b and repair-1ghz-b agree in all four. Its views are in
+link-900 and link-1ghz agree in all four. Its views are in
 ``views/1ghz``, and the netlists, GDS, DEF and SPEF come from ``make
 signoff GRADE=1ghz`` in ``build/1ghz``, with their checksums in
 ``views/1ghz/rambutan_scl.sha256``. The SS, TT and FF SPEF files of both
@@ -672,7 +674,7 @@ checksums are equal. The top may take one of them for every corner.
 
 The budgets are the specification's for the grade, the 900 MHz ones scaled
 by 1000/1111, and count from the mean clock arrival as above. The slacks are
-the worst of each group in run repair-1ghz-b, from the timing record on
+the worst of each group in run link-1ghz, from the timing record on
 sign-off's extraction.
 
 .. list-table::
@@ -683,65 +685,65 @@ sign-off's extraction.
      - ``func`` slack, setup SS / hold FF (ps)
    * - ``fetch_in_*``
      - 405 ps input
-     - 100.4 / 10.0
+     - 75.4 / 15.7
    * - ``fetch_out_*``
      - 450 ps output
-     - 85.3 / 57.9
+     - 139.4 / 57.6
    * - ``retire0_*``, ``retire1_*``
      - 504 ps input
-     - 68.1 / 14.9
+     - 106.8 / 13.0
    * - ``retire_ready``
      - 450 ps output
-     - 69.0 / 107.0
+     - 190.9 / 87.9
    * - ``update_valid``, ``update_record``
      - 540 ps output
-     - 51.9 / 49.9
+     - 89.3 / 55.2
    * - ``apb_*``
      - 2,000 ps (40% of 5 ns)
-     - 342.2 / 26.1
+     - 470.1 / 24.6
    * - ``scan_in``, ``scan_out``
      - 400 ps (40% of 1,000 ps)
-     - 146.5 / 13.8, 170.1 / 90.9
+     - 176.1 / 18.7, 205.6 / 74.0
    * - ``rst_core_n``, ``presetn``
      - asynchronous, bounded at 1,000 ps in both modes
      -
 
-The mean clock arrivals at the registers in run repair-1ghz-b (sign-off)
-were 273.2, 206.6 and 171.9 ps for ``clk_core`` and 134.6, 99.7 and 81.7 ps
-for ``pclk``, at SS, TT and FF. The grade's tree uses SLVT buffers, so its
-``clk_core`` arrivals are 33, 18 and 8 ps earlier than the 900 MHz block's
-(run repair-900b) at SS, TT and FF, and a top that balances its tree to the
-block must take the grade's figures. Hold at FF keeps +8.1 ps inside the
-block, above the 5 ps that flat timing at the top needs.
+The mean clock arrivals at the registers in run link-1ghz (sign-off) were
+278.1, 210.3 and 174.9 ps for ``clk_core`` and 141.5, 104.2 and 84.9 ps for
+``pclk``, at SS, TT and FF. The grade's tree uses SLVT buffers. Its
+``clk_core`` arrivals are 18 and 7 ps earlier than the 900 MHz block's (run
+link-900) at SS and TT, and 1 ps later at FF, so a top that balances its
+tree to the block must take the grade's figures. Hold at FF keeps +8.8 ps
+inside the block, above the 5 ps that flat timing at the top needs.
 
 The grade's Liberty views carry the same two limits as the 900 MHz views.
-In the model test of run repair-1ghz-b, flat timing with the 5% derates put
-input setup 8.5 to 30.3 ps and input hold 7.2 to 25.1 ps above the models,
-and clock-to-output 13.5 to 41.9 ps above them (FF to SS). The earliest
-output change came up to 482 ps sooner than the model's one arc
+In the model test of run link-1ghz, flat timing with the 5% derates put
+input setup 9.2 to 27.1 ps and input hold 8.0 to 25.2 ps above the models,
+and clock-to-output 13.6 to 38.5 ps above them (FF to SS). The earliest
+output change came up to 443 ps sooner than the model's one arc
 (``apb_prdata[31]`` at SS), so hold behind the outputs must again be judged
 by flat timing.
 
 Known limits
 ------------
 
-``signoff/pending`` is empty. For the top, run repair-900b leaves at 900 MHz:
+``signoff/pending`` is empty. For the top, run link-900 leaves at 900 MHz:
 
-- Setup at SS of 29.5 ps inside the block.
-- Hold at FF of +8.9 ps in both modes, against the 5 ps that flat timing at
+- Setup at SS of 6.5 ps inside the block.
+- Hold at FF of +8.7 ps in both modes, against the 5 ps that flat timing at
   the top needs.
-- Slew of 278.2 ps at worst (SS) against 320 ps.
-- Port register skew of 45.9, 49.6 and 50.1 ps at SS, TT and FF against
-  55.55 ps, and clock slew of 48.9 ps at TT against 60 ps.
-- At 1.0 GHz, run repair-1ghz-b leaves setup of 10.8 ps at SS, hold of
-  +8.1 ps at FF, slew of 309.0 ps at worst (SS) against 320 ps, port
-  register skew of 26.6, 30.6 and 32.8 ps against 50 ps, and clock slew of
-  41.7 ps at TT.
+- Slew of 270.4 ps at worst (SS) against 320 ps.
+- Port register skew of 48.9, 52.6 and 53.3 ps at SS, TT and FF against
+  55.55 ps, and clock slew of 32.3 ps at TT against 60 ps.
+- At 1.0 GHz, run link-1ghz leaves setup of 9.5 ps at SS, hold of +8.8 ps
+  at FF, slew of 293.5 ps at worst (SS) against 320 ps, port register skew
+  of 19.5, 27.0 and 31.5 ps against 50 ps, and clock slew of 29.0 ps at
+  TT.
 - The SRAM Liberty is typical only, so every figure that rests on SRAM
   timing is an estimate, and the 4 mW a macro is an assumption.
 - Capture in test mode is not timed, and the drop of the top's grid is not
   analysed.
 - The two control mutants that survive sign-off's draw (a sweep offset bit
   of a bias table inverted) are reasoned equivalent in the bench record;
-  no tool proved them so. The same two survived on the repaired RTL
-  (record "Handshake repair").
+  no tool proved them so. The same two survived in the sign-off of runs
+  link-900 and link-1ghz.

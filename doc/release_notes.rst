@@ -1,16 +1,14 @@
 Rambutan-SCL release notes
 ==========================
 
-After release 1.1: handshake repair (not released)
---------------------------------------------------
+After release 1.1: handshake repairs (not released)
+---------------------------------------------------
 
 The RTL after release 1.1 repairs the handshake between ``pclk`` and
-``clk_core`` (179cb72). No release carries it yet, and releases 1.0 and 1.1
-keep the RTL of 2ef398c. Its layouts are signed off in both grades (runs
-repair-900b at 5e5641b and repair-1ghz-b at 5309285), and their views are
-committed in ``views`` and ``views/1ghz``. ``signoff run --release`` passed
-on both signed-off builds. Neither was built from an empty folder at one
-commit, so no release is tagged yet.
+``clk_core`` twice (179cb72 and 0b1d16f). No release carries it yet, and
+releases 1.0 and 1.1 keep the RTL of 2ef398c. Both grades of 0b1d16f were
+built from empty build folders and signed off (runs link-900 and
+link-1ghz), and their views are committed in ``views`` and ``views/1ghz``.
 Behaviour at the ports changes as follows, and the Rambutan-SCL interface
 gives the bounds in ``pclk`` cycles.
 
@@ -27,6 +25,11 @@ gives the bounds in ``pclk`` cycles.
 - A ``presetn`` pulse shorter than a ``pclk`` period during a ``COMMAND``
   handshake no longer lets the core take the word twice, which gave a
   second invalidate.
+- After two core resets close together, a second ``COMMAND`` write during
+  the sweep no longer completes without being executed. The first status
+  word after a core reset that falls less than 11 ``pclk`` cycles after the
+  rise of an earlier one comes at most 15 ``pclk`` cycles after the rise,
+  and at most 12 otherwise, as before.
 
 The flow changed as follows, and runs at seven threads.
 
@@ -44,47 +47,47 @@ The flow changed as follows, and runs at seven threads.
    :header-rows: 1
 
    * - figure (sign-off)
-     - 900 MHz, repaired RTL
+     - 900 MHz, 0b1d16f
      - 900 MHz, release 1.0
-     - 1.0 GHz, repaired RTL
+     - 1.0 GHz, 0b1d16f
      - 1.0 GHz, release 1.1
    * - setup at SS, func / shift
-     - +29.5 / +91.9 ps
+     - +6.5 / +119.7 ps
      - +17.4 / +43.9 ps
-     - +10.8 / +103.2 ps
+     - +9.5 / +174.1 ps
      - +17.3 / +145.3 ps
    * - hold at SS / TT / FF
-     - +27.8 / +18.8 / +8.9 ps
+     - +27.9 / +17.2 / +8.7 ps
      - +30.0 / +19.8 / +8.4 ps
-     - +28.5 / +16.8 / +8.1 ps
+     - +26.8 / +16.6 / +8.8 ps
      - +26.7 / +16.7 / +8.3 ps
    * - clock slew at TT
-     - 48.9 ps
+     - 32.3 ps
      - 30.6 ps
-     - 41.7 ps
+     - 29.0 ps
      - 30.6 ps
    * - port register skew, SS / TT / FF
-     - 45.9 / 49.6 / 50.1 ps (limit 55.55)
+     - 48.9 / 52.6 / 53.3 ps (limit 55.55)
      - 34.9 / 37.9 / 38.6 ps
-     - 26.6 / 30.6 / 32.8 ps (limit 50)
+     - 19.5 / 27.0 / 31.5 ps (limit 50)
      - 25.0 / 19.4 / 20.1 ps
    * - slew, worst
-     - 278.2 ps
+     - 270.4 ps
      - 275.3 ps
-     - 309.0 ps
+     - 293.5 ps
      - 259.8 ps
    * - cells as placed, utilization
-     - 48,054, 69.4%
+     - 47,485, 68.6%
      - 47,821, 69.0%
-     - 48,819, 69.8%
+     - 48,119, 68.9%
      - 48,053, 68.8%
    * - power at TT, IR drop
-     - 59.7 mW, 1.26%
+     - 59.0 mW, 1.26%
      - 59.5 mW, 1.26%
-     - 68.1 mW, 1.40%
+     - 67.6 mW, 1.40%
      - 67.2 mW, 1.40%
 
-The runs are in "Handshake repair" in ``runs/``.
+The runs are in "Handshake repair" and "Link repair" in ``runs/``.
 
 Release 1.1
 -----------

@@ -251,3 +251,25 @@ that rests on the SRAMs' typical-only Liberty is an estimate.
      - 0 at 25% held back
      - 0 router violations, 0 antenna nets (four routes)
      - 9,847 (final database)
+   * - `link-900 <link_repair.rst>`_
+     - RTL 0b1d16f with the flow of ec58d0e, 900 MHz, 7 threads, empty
+       build folder, beside link-1ghz; sign-off at 44ce57a
+     - GDS, views, ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS
+       at the first round
+     - +6.5 (sign-off, func)
+     - 0
+     - +27.9 (SS), +8.7 (FF) (sign-off)
+     - 0 at 25% held back
+     - 0 router violations, 0 antenna nets (four routes); sign-off DRC passes
+     - 9,681 (final database)
+   * - `link-1ghz <link_repair.rst>`_
+     - RTL 0b1d16f with the flow of ec58d0e, 1.0 GHz grade, 7 threads,
+       empty build folder, beside link-900; sign-off at 4060081
+     - GDS, views, ``make signoff GRADE=1ghz SIGNOFF_ARGS=--record``:
+       SIGNOFF PASS at the first round
+     - +9.5 (sign-off, func)
+     - 0
+     - +26.8 (SS), +8.8 (FF) (sign-off)
+     - 0 at 25% held back
+     - 0 router violations, 0 antenna nets (three routes); sign-off DRC passes
+     - 9,729 (final database)

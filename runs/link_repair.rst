@@ -94,3 +94,130 @@ control mutants as before (``sweep_offset`` bits of ``u_bias1``). The
 ``reset_core`` run takes 2.5 s of Verilator time against 0.33 s before. No
 test sees a synchronizer resolve late, so the figures of 12 and 15 cycles
 rest on the derivation in the plan.
+
+Layout runs
+-----------
+
+Both grades were built from empty build folders at seven threads, side by
+side, on clean clones whose RTL, flow and settings equal those of 0b1d16f.
+The flow is that of ec58d0e, which built the signed-off databases of the
+handshake repair. The views were then committed from the builds (44ce57a
+and 4060081), the clones moved to those commits, where ``make -n gds``
+listed no stage to run, and ``make signoff`` ran there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's own setup WNS at SS, ps)
+     - link-900
+     - link-1ghz
+   * - global route, after repair
+     - +40.2, overflow 0
+     - +9.6, overflow 0
+   * - detailed route
+     - 0 violations, 0 antenna nets
+     - 0 violations, 0 antenna nets
+   * - func ECO
+     - +11.9
+     - +12.0
+   * - shift ECO and whole route
+     - -15.4 after the route
+     - +3.9 after the route
+   * - slew ECO
+     - one net of 61 loads split; whole route, -14.9
+     - two nets of 56 and 60 loads split; whole route, -3.5
+   * - clock slew ECO
+     - no pin over 60 ps at SS; block passed on
+     - no pin over 60 ps at SS; block passed on
+   * - port clock ECO
+     - two registers moved; whole route, -17.4
+     - none over 45 ps; block passed on
+   * - threshold swap
+     - 5 swaps, +6.5
+     - 9 swaps, +9.5
+   * - wall time to GDS
+     - 209 minutes
+     - 172 minutes
+
+Every whole route ended with 0 violations and 0 antenna nets.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` (900 MHz) and ``make signoff
+GRADE=1ghz SIGNOFF_ARGS=--record`` each ended SIGNOFF PASS at the first
+round, with 30 checks passing and 4 not applicable (frozen, antenna,
+levels, and record, whose rows they wrote), and every own check passed:
+scan shift and its reset case, four-state, handshake, backend reports,
+record, power report and model test.
+
+::
+
+    SIGNOFF PASS rambutan_scl: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS rambutan_scl_1ghz: 30 passed; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - repair-900b
+     - link-900
+     - repair-1ghz-b
+     - link-1ghz
+   * - setup at SS, func / shift (ps)
+     - +29.5 / +91.9
+     - +6.5 / +119.7
+     - +10.8 / +103.2
+     - +9.5 / +174.1
+   * - hold at SS / TT / FF (ps)
+     - +27.8 / +18.8 / +8.9
+     - +27.9 / +17.2 / +8.7
+     - +28.5 / +16.8 / +8.1
+     - +26.8 / +16.6 / +8.8
+   * - clock slew at TT (ps)
+     - 48.9
+     - 32.3
+     - 41.7
+     - 29.0
+   * - port register skew, SS / TT / FF (ps)
+     - 45.9 / 49.6 / 50.1
+     - 48.9 / 52.6 / 53.3
+     - 26.6 / 30.6 / 32.8
+     - 19.5 / 27.0 / 31.5
+   * - slew, worst (ps)
+     - 278.2
+     - 270.4
+     - 309.0
+     - 293.5
+   * - cells as placed, utilization
+     - 48,054, 69.4%
+     - 47,485, 68.6%
+     - 48,819, 69.8%
+     - 48,119, 68.9%
+   * - IR drop, VDD
+     - 1.26%
+     - 1.26%
+     - 1.40%
+     - 1.40%
+   * - power, workload at TT (mW)
+     - 59.7
+     - 59.0
+     - 68.1
+     - 67.6
+
+The 900 MHz block has the thinner margins of the two: setup +6.5 ps at SS,
+and port skew 53.3 ps at FF against 55.55 ps. The port clock ECO judges
+skew at SS, where the two registers that it moved had been over 50 ps; at
+FF the fetch stage 2 valid register reads 53.3 ps from the mean.
+
+Not checked
+-----------
+
+- No test sees a synchronizer resolve a cycle late. The bounds of 12 and
+  15 ``pclk`` cycles after a core reset come from the derivation in the
+  plan, and the tests measured at most 59.6 ns.
+- The ``presetn`` sweep in the sweep passes on the RTL before the repair
+  too, as the plan's bound says. It guards the rule but did not show a
+  fault.
+- The builds were not repeated, so their repeatability at seven threads
+  was not checked.

@@ -11,52 +11,50 @@ exactly two cycles. It is one flat ASAP7 block, `rambutan_scl`, with ten
 SRAM macros and `BIAS_DEPTH` = 320, built in two speed grades from the same
 RTL and outline: 900 MHz (1,111 ps) at SS, release 1.0, and 1.0 GHz
 (1,000 ps) at SS, release 1.1. Both releases carry the RTL of 2ef398c. The
-RTL here carries a repair of the handshake between `pclk` and `clk_core`
-(179cb72), and its layouts are signed off in both grades (runs
-repair-900b and repair-1ghz-b); no release carries it yet.
+RTL here carries two repairs of the handshake between `pclk` and `clk_core`
+(179cb72 and 0b1d16f), and its layouts are signed off in both grades (runs
+link-900 and link-1ghz); no release carries it yet.
 
-![Routed block of the repaired RTL, 900 MHz](runs/repair_900b_routed.png)
+![Routed block of the present RTL, 900 MHz](runs/link_900_routed.png)
 
-The picture is the routed and filled 900 MHz block of run repair-900b
-(macros in the west and east columns, the fetch feedthrough band along the
-north edge).
+The picture is the routed and filled 900 MHz block of run link-900 (macros
+in the west and east columns, the fetch feedthrough band along the north
+edge).
 
 **Status.**
 
-- **Repaired RTL (179cb72), 900 MHz, SIGNOFF PASS (run repair-900b).**
-  The handshake repair mends three faults seen at the ports: a `COMMAND`
-  taken during the sweep held later `CONTROL` writes back until the sweep
-  ended, the first `STATUS` or `TRAIN_COUNT` read after `presetn` returned
-  the snapshot from before the reset, and a `presetn` pulse shorter than a
-  `pclk` period could make the core take a `COMMAND` word twice. The
-  interface states the repaired behaviour. The block was laid out again on
-  the released outline and floorplan at seven threads, with placement at
-  density 0.65 (at 0.70 global routing overflowed, and with fewer tracks
-  held back the detailed route did not converge, run repair-900), two new
-  ECO stages after the routes (a clock slew ECO and a port clock ECO) and
-  a 5 ps setup margin in the threshold swap. The flow has not changed
-  since ec58d0e, which built both signed-off databases. The first
-  sign-off of the routed block failed clock slew at TT on three flops
-  (68.6 ps against 60), which the clock slew ECO mended. On the final
-  database at 5e5641b, `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF
-  PASS with 30 checks passing and 4 not applicable (frozen, antenna,
-  levels, and record, whose rows it wrote), and every own check passed:
-  scan shift through 8 chains and its reset case, four-state, handshake,
-  backend reports, record, power report and model test. The views and the
-  recorded rows were committed from that run (5e5641b, dee2ada).
-- **Repaired RTL, 1.0 GHz, SIGNOFF PASS (run repair-1ghz-b).** The
-  grade's first sign-off failed port skew on one fetch register (54.8 ps
-  at SS against 50), and the port clock ECO moved that register's clock pin
-  to a leaf nearer the mean. On the new final database at 5309285, `make
-  signoff GRADE=1ghz SIGNOFF_ARGS=--record` ended SIGNOFF PASS with 30
-  checks passing and 4 not applicable, and every own check passed. The
-  views and recorded rows were committed from that run (5309285, 42374f9).
-- **Release runs.** `signoff run signoff/rambutan_scl.toml --release` on
-  run repair-900b's build at dee2ada, and `signoff run
-  signoff/rambutan_scl_1ghz.toml --release` on run repair-1ghz-b's build at
-  42374f9, each passed with 31 checks and its 7 faults caught. Neither grade of the repaired RTL was built from an empty folder
-  at one commit, as releases 1.0 and 1.1 were, so no release is tagged
-  yet. The record is "Handshake repair" in `runs/`.
+- **Present RTL (0b1d16f), 900 MHz, SIGNOFF PASS (run link-900).** The
+  block was built from an empty build folder on a clean clone whose RTL,
+  flow and settings are those of 0b1d16f and of the head (later commits
+  change tests, documents, views and records only), at seven threads beside
+  the 1.0 GHz build, in 209 minutes to GDS. The views were committed from that
+  build (44ce57a), and the clone was moved to the head, where `make -n gds`
+  listed no stage to run. `make signoff SIGNOFF_ARGS=--record` then ended
+  SIGNOFF PASS with 30 checks passing and 4 not applicable (frozen,
+  antenna, levels, and record, whose rows it wrote), and every own check
+  passed: scan shift through 8 chains and its reset case, four-state,
+  handshake, backend reports, record, power report and model test.
+  RELEASE900
+- **Present RTL, 1.0 GHz, SIGNOFF PASS (run link-1ghz).** Built the same
+  way beside it, in 172 minutes to GDS, with the views committed from the
+  build (4060081). `make signoff GRADE=1ghz SIGNOFF_ARGS=--record` ended
+  SIGNOFF PASS with 30 checks passing and 4 not applicable, and every own
+  check passed. RELEASE1G
+- **Link repair (0b1d16f).** After two core resets close together, a
+  second `COMMAND` write during the sweep could complete without being
+  executed. `core_up` now changes only after the `pclk` side has seen its
+  last change. The bench's `reset_core` run and a mode of
+  `tests/handshake` fail on the RTL before the repair and pass on it. The
+  record is "Link repair" in `runs/`. The earlier repair (179cb72, record
+  "Handshake repair") mended three other faults seen at the ports.
+- **ECO stages on these layouts.** The slew ECO split one net at 900 MHz
+  and two at 1.0 GHz and routed again, and the port clock ECO moved two
+  900 MHz port registers and routed again. The clock slew ECO
+  (`flow/clock_slew_eco.tcl`) found no clock pin over its threshold in
+  either grade, nor did the port clock ECO at 1.0 GHz, and they passed the
+  block on unchanged. Both stay in the flow. The clock slew ECO last moved
+  buffers in run repair-900b, and the port clock ECO in run repair-1ghz-b,
+  both with the flow of ec58d0e.
 - **900 MHz, release 1.0, commit 9dfb281, SIGNOFF PASS (run release-1.0).**
   From a clean clone of 9dfb281 and an empty build folder, `make signoff`
   built the block to GDS and the hand-off views, ended SIGNOFF PASS with 31
@@ -96,67 +94,69 @@ The released RTL is 2ef398c (see RTL freeze).
 
 ## Targets against measured results
 
-### Repaired RTL (179cb72), 900 MHz
+### Present RTL (0b1d16f), 900 MHz
 
-Function targets are measured on the repaired RTL. Layout and sign-off
-figures are those of the final database of run repair-900b, signed off at
-5e5641b.
-
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| throughput | at least 999.5 branches per 1,000 cycles | 1000 | repair-900b, 5e5641b (sign-off's bench) |
-| fetch bus latency | exactly 2 cycles | 2 | repair-900b, 5e5641b |
-| retire to update record, empty queue | at most 9 cycles | 7 | repair-900b, 5e5641b |
-| coverage | 90% lines and branches | 100% lines, 100% branches (sign-off) | repair-900b, 5e5641b |
-| mutants | 85% of 30, 70% of 20 in control | 100% of all, 90% of control (sign-off) | repair-900b, 5e5641b |
-| handshake faults | one invalidate per `COMMAND` word; no word taken twice | 12 of 12 `presetn` phases with a late request synchronizer; 22 completed `COMMAND` writes around short core resets, each executed once | repair-900b, 5e5641b (`tests/handshake`) |
-| setup at SS, 5% OCV, 33 ps uncertainty (sign-off) | slack at least 0 | +29.5 ps func, +91.9 ps shift | repair-900b, 5e5641b |
-| hold at SS, TT and FF (sign-off) | slack at least 0; 5 ps at FF kept for the top | +27.8, +18.8, +8.9 ps (both modes) | repair-900b, 5e5641b |
-| global route overflow | none | 0, with 25% of the tracks held back and placement at 0.65 (502 gcells at 0.70, run repair-900) | repair-900b |
-| detailed route | no marker | 0 router violations, 0 antenna nets (first route and the shift, slew and clock slew ECO routes) | repair-900b |
-| cells as placed | about 47,000 | 48,054 (sign-off) | repair-900b, 5e5641b |
-| die area | at most 15,190 um2 | 15,189 um2, the released outline (sign-off) | repair-900b, 5e5641b |
-| core utilization, final | at most 70% (plan) | 69.4% (sign-off) | repair-900b, 5e5641b |
-| static IR drop | 2% per rail | 1.26% (8.8 mV, sign-off) | repair-900b, 5e5641b |
-| power layers (Floorplan) | signals on M1 to M7, power on M8 and M9 | missed: the grid of the releases, with M7 straps over the loop ways | repair-900b |
-| clock slew | at most 60 ps at TT | 48.9 ps (sign-off; 68.6 ps before the clock slew ECO) | repair-900b, 5e5641b |
-| port register skew | at most 55.55 ps | 45.9 ps SS, 49.6 ps TT, 50.1 ps FF (sign-off) | repair-900b, 5e5641b |
-| slew | at most 320 ps | 278.2 ps worst, at SS (sign-off) | repair-900b, 5e5641b |
-| Vt mix after closure | SLVT at most 28%, RVT at least 30% | SLVT 1.4%, LVT 15.4%, RVT 83.2% of 48,054 cells (`make backend_reports`, view) | repair-900b, 5e5641b |
-| power at 900 MHz, workload | none set | 59.7 mW (sign-off, typical) | repair-900b, 5e5641b |
-| scan shift, final netlist | every chain returns its pattern, resets held inactive | 8 of 8, no reset seen during shift | repair-900b, 5e5641b |
-| hand-off views | equal to a new build | 9 of 9 rebuilt items pass, the committed views against the ones built from the signed-off database (sign-off's rebuilt) | repair-900b, 5e5641b |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable (record among them, as it wrote its rows) | repair-900b, 5e5641b |
-
-### Repaired RTL (179cb72), 1.0 GHz
-
-Figures of the final database of run repair-1ghz-b, signed off at
-5309285. The bench, coverage, mutant and handshake figures are those of
-the 900 MHz table, since both grades build from the same RTL.
+Function targets are measured on the present RTL. Layout and sign-off
+figures are those of the final database of run link-900, signed off at
+44ce57a.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 33 ps uncertainty (sign-off) | slack at least 0 | +10.8 ps func, +103.2 ps shift | repair-1ghz-b, 5309285 |
-| hold at SS, TT and FF (sign-off) | slack at least 0; goal +5 ps | +28.5, +16.8, +8.1 ps (both modes) | repair-1ghz-b, 5309285 |
-| global route overflow | none | 0, with 25% of the tracks held back | repair-1ghz-b |
-| detailed route | no marker | 0 router violations, 0 antenna nets (first route and the shift, slew and port clock ECO routes) | repair-1ghz-b |
-| cells as placed | ceiling 94,000 | 48,819 (sign-off) | repair-1ghz-b, 5309285 |
-| die area, outline | the released outline | 15,189 um2, same macros and pins (sign-off; LEF view unchanged) | repair-1ghz-b, 5309285 |
-| core utilization, final | at most 70% (plan) | 69.8% (sign-off) | repair-1ghz-b, 5309285 |
-| static IR drop | 2% per rail, macros at 4.44 mW | 1.40% (9.8 mV, sign-off) | repair-1ghz-b, 5309285 |
-| power layers (Floorplan) | signals on M1 to M7, power on M8 and M9 | missed, as at 900 MHz: M7 straps over the four loop ways | repair-1ghz-b |
-| clock slew | at most 60 ps at TT | 41.7 ps (sign-off) | repair-1ghz-b, 5309285 |
-| port register skew | at most 50 ps | 26.6 ps SS, 30.6 ps TT, 32.8 ps FF (sign-off; 54.8 ps SS before the port clock ECO) | repair-1ghz-b, 5309285 |
-| slew | at most 320 ps | 309.0 ps worst, at SS (sign-off) | repair-1ghz-b, 5309285 |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 11.7%, LVT 9.0%, RVT 79.3% of 48,819 cells (`make backend_reports`, view) | repair-1ghz-b, 5309285 |
-| power at 1.0 GHz, workload | reported | 68.1 mW at TT, leakage 0.22 mW (sign-off) | repair-1ghz-b, 5309285 |
-| scan shift, final netlist | every chain returns its pattern | 8 of 8 | repair-1ghz-b, 5309285 |
-| hand-off views | equal to a new build | 9 of 9 rebuilt items pass (sign-off's rebuilt) | repair-1ghz-b, 5309285 |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable (record among them, as it wrote its rows) | repair-1ghz-b, 5309285 |
+| throughput | at least 999.5 branches per 1,000 cycles | 1000 | link-900, 44ce57a (sign-off's bench) |
+| fetch bus latency | exactly 2 cycles | 2 | link-900, 44ce57a |
+| retire to update record, empty queue | at most 9 cycles | 7 | link-900, 44ce57a |
+| coverage | 90% lines and branches | 100% lines, 100% branches (sign-off) | link-900, 44ce57a |
+| mutants | 85% of 30, 70% of 20 in control | 100% of all, 90% of control (sign-off) | link-900, 44ce57a |
+| handshake faults | one invalidate per `COMMAND` word; no word taken twice or finished on another word's acknowledge | 12 of 12 `presetn` phases with a late request synchronizer; 22 trials of short core resets; 10 of 10 reset bursts; 49 of 49 spacings of two close core resets and 20 of 20 `presetn` offsets in the sweep (bench `reset_core`) | link-900, 44ce57a (`tests/handshake`, sign-off's bench) |
+| core reset figures (interface) | reads end with `apb_pslverr` from 3 `pclk` cycles after the fall; first status word within 12 cycles of the rise, or 15 after a close earlier reset | 64 of 64 trials; latest first clean read 54.6 ns of 60 and 59.6 ns of 75 | link-900, 44ce57a (`tests/handshake`) |
+| setup at SS, 5% OCV, 33 ps uncertainty (sign-off) | slack at least 0 | +6.5 ps func, +119.7 ps shift | link-900, 44ce57a |
+| hold at SS, TT and FF (sign-off) | slack at least 0; 5 ps at FF kept for the top | +27.9, +17.2, +8.7 ps (both modes) | link-900, 44ce57a |
+| global route overflow | none | 0, with 25% of the tracks held back and placement at 0.65 | link-900 |
+| detailed route | no marker | 0 router violations, 0 antenna nets (first route and the shift, slew and port clock ECO routes) | link-900 |
+| cells as placed | about 47,000 | 47,485 (sign-off) | link-900, 44ce57a |
+| die area | at most 15,190 um2 | 15,189 um2, the released outline (sign-off) | link-900, 44ce57a |
+| core utilization, final | at most 70% (plan) | 68.6% (sign-off) | link-900, 44ce57a |
+| static IR drop | 2% per rail | 1.26% VDD (8.8 mV), 0.95% VSS (sign-off) | link-900, 44ce57a |
+| power layers (Floorplan) | signals on M1 to M7, power on M8 and M9 | missed: the grid of the releases, with M7 straps over the loop ways | link-900 |
+| clock slew | at most 60 ps at TT | 32.3 ps (sign-off) | link-900, 44ce57a |
+| port register skew | at most 55.55 ps | 48.9 ps SS, 52.6 ps TT, 53.3 ps FF (sign-off) | link-900, 44ce57a |
+| slew | at most 320 ps | 270.4 ps worst, at SS (sign-off) | link-900, 44ce57a |
+| Vt mix after closure | SLVT at most 28%, RVT at least 30% | SLVT 1.9%, LVT 14.9%, RVT 83.2% of 47,485 cells (`make backend_reports`, view) | link-900, 44ce57a |
+| power at 900 MHz, workload | none set | 59.0 mW (sign-off, typical) | link-900, 44ce57a |
+| scan shift, final netlist | every chain returns its pattern, resets held inactive | 8 of 8, no reset seen during shift | link-900, 44ce57a |
+| hand-off views | equal to a new build | 9 of 9 rebuilt items pass, the committed views against the ones built from the signed-off database (sign-off's rebuilt) | link-900, 44ce57a |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable (record among them, as it wrote its rows) | link-900, 44ce57a |
+
+### Present RTL (0b1d16f), 1.0 GHz
+
+Figures of the final database of run link-1ghz, signed off at 4060081. The
+bench, coverage, mutant and handshake figures are those of the 900 MHz
+table, since both grades build from the same RTL, and the grade's own
+sign-off measured the same ones.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| setup at SS, 5% OCV, 33 ps uncertainty (sign-off) | slack at least 0 | +9.5 ps func, +174.1 ps shift | link-1ghz, 4060081 |
+| hold at SS, TT and FF (sign-off) | slack at least 0; goal +5 ps | +26.8, +16.6, +8.8 ps (both modes) | link-1ghz, 4060081 |
+| global route overflow | none | 0, with 25% of the tracks held back | link-1ghz |
+| detailed route | no marker | 0 router violations, 0 antenna nets (first route and the shift and slew ECO routes) | link-1ghz |
+| cells as placed | ceiling 94,000 | 48,119 (sign-off) | link-1ghz, 4060081 |
+| die area, outline | the released outline | 15,189 um2, same macros and pins (sign-off; LEF view unchanged) | link-1ghz, 4060081 |
+| core utilization, final | at most 70% (plan) | 68.9% (sign-off) | link-1ghz, 4060081 |
+| static IR drop | 2% per rail, macros at 4.44 mW | 1.40% VDD (9.8 mV), 1.06% VSS (sign-off) | link-1ghz, 4060081 |
+| power layers (Floorplan) | signals on M1 to M7, power on M8 and M9 | missed, as at 900 MHz: M7 straps over the four loop ways | link-1ghz |
+| clock slew | at most 60 ps at TT | 29.0 ps (sign-off) | link-1ghz, 4060081 |
+| port register skew | at most 50 ps | 19.5 ps SS, 27.0 ps TT, 31.5 ps FF (sign-off) | link-1ghz, 4060081 |
+| slew | at most 320 ps | 293.5 ps worst, at SS (sign-off) | link-1ghz, 4060081 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 10.8%, LVT 8.5%, RVT 80.7% of 48,119 cells (`make backend_reports`, view) | link-1ghz, 4060081 |
+| power at 1.0 GHz, workload | reported | 67.6 mW at TT, leakage 0.22 mW (sign-off) | link-1ghz, 4060081 |
+| scan shift, final netlist | every chain returns its pattern | 8 of 8 | link-1ghz, 4060081 |
+| hand-off views | equal to a new build | 9 of 9 rebuilt items pass (sign-off's rebuilt) | link-1ghz, 4060081 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable (record among them, as it wrote its rows) | link-1ghz, 4060081 |
 
 ### 900 MHz, release 1.0
 
-Release 1.0 is the RTL before the handshake repair (2ef398c).
+Release 1.0 is the RTL before the handshake repairs (2ef398c).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -186,7 +186,7 @@ Release 1.0 is the RTL before the handshake repair (2ef398c).
 
 ### 1.0 GHz, release 1.1
 
-Release 1.1 is the RTL before the handshake repair (2ef398c). The grade's limits are the specification's for 1.0 GHz
+Release 1.1 is the RTL before the handshake repairs (2ef398c). The grade's limits are the specification's for 1.0 GHz
 (`signoff/rambutan_scl_1ghz.limits.toml`). Sign-off figures are from the
 final database of run grade-1ghz-2 (a clean build at 50ad915), which equal
 those of grade-1ghz-1.
@@ -223,10 +223,10 @@ and its single timing run covers every path.
 ## RTL freeze
 
 The RTL was frozen at commit 2ef398c with `BIAS_DEPTH` = 320, and both
-releases carry it. The one change since is the handshake repair (745480c
-and 179cb72), for three faults seen at the ports; each has a test that
-fails on 2ef398c, and the tests and runs are in the record "Handshake
-repair". The outline that 54% starting utilization gave it is
+releases carry it. The changes since are two repairs of the handshake, for
+faults seen at the ports: 745480c and 179cb72 (record "Handshake repair")
+and 0b1d16f (record "Link repair"). Each fault has a test that fails on the
+RTL before its repair. The outline that 54% starting utilization gave it is
 fixed in `flow/config.mk` (`CORE_SIZE`): core 150.228 x 93.960 um, die
 154.548 x 98.280 um. From here an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
@@ -307,12 +307,12 @@ different counts were not compared.
 ## Rebuilding from a clean checkout
 
 At the head of the repository `make signoff` and `make signoff GRADE=1ghz`
-build the repaired RTL with the present flow. Runs repair-900b and
-repair-1ghz-b signed the grades off on build folders that went through the
-flow's changes
-stage by stage, each stage run again where its inputs changed; a build of
-the head from an empty folder was not run, so its total time was not
-measured. At seven threads each whole route took 43 to 48 minutes. The
+build the present RTL with the present flow. In runs link-900 and
+link-1ghz, from empty build folders at seven threads side by side, the
+900 MHz block took 209 minutes to GDS (four whole routes of 37 to 47
+minutes) and the 1.0 GHz block 172 minutes (three whole routes of 38 to 40
+minutes); `make views` took 5 to 6 minutes and `make signoff` on the
+built folder 33 minutes (1.0 GHz) and 28 minutes (900 MHz). The
 releases build from their commits:
 
     git clone <repository> rambutan-scl && cd rambutan-scl
@@ -370,27 +370,29 @@ that one wrote the same output.
 
 ## Open items
 
-Open for the repaired RTL, and why:
+Open for the present RTL, and why:
 
-- No release carries the repaired RTL: neither grade was built from an
-  empty folder at one commit (see Status), though both `--release` runs
-  passed on the signed-off builds.
-- The slew margin of the 1.0 GHz block is thin: 309.0 ps against 320 ps
-  at SS, on a buffer input that the slew ECO added.
+- No release carries it. Both grades were built from empty folders at the
+  present RTL and flow; a tag and its release notes were not made.
+- The 900 MHz margins are thin: setup at SS +6.5 ps, hold at FF +8.7 ps,
+  and port register skew 53.3 ps at FF against 55.55 ps. The port clock
+  ECO judges skew at SS (48.9 ps there, under its 50 ps threshold).
 - The flow routes the whole block four times in the 900 MHz grade (first
-  route, shift, slew and clock slew ECOs) and four in the 1.0 GHz grade
-  (first route, shift, slew and port clock ECOs), about 43 minutes each at
-  seven threads, and each whole route moves setup by several ps (from -5.0
-  to -11.2 ps in the 900 MHz clock slew ECO). Routing
+  route, shift, slew and port clock ECOs) and three times in the 1.0 GHz
+  grade (first route, shift and slew ECOs), 37 to 47 minutes each at seven
+  threads, and each route moves setup (at 900 MHz on the flow's
+  extraction, +11.9 ps after the func ECO, -15.4 ps after the shift ECO's
+  route and -17.4 ps after the port clock ECO's, which the threshold swap
+  then mended to +6.5 ps). Routing
   only the touched nets was not tried again after its earlier stops on
   pins without an access point.
-- Bias-table entries whose flops stand on both sides of SRAM bank 3 are a
-  placement result; the clock slew ECO mends their clock slew after the
-  route, and the placement was not changed.
+- The figures of 12 and 15 `pclk` cycles after a core reset rest on the
+  derivation in the plan, with every synchronizer resolving late. The tests
+  see no synchronizer resolve late, and their latest first clean read was
+  59.6 ns after the rise.
 - The legalization fallback after the tree searches up to 60 um. In run
   repair-1ghz it put repair cells up to 60.4 um from their pins, and a fetch
-  input path then read -712.1 ps through two hold buffers. At density 0.65
-  the 900 MHz shift-mode hold stage did not need it.
+  input path then read -712.1 ps through two hold buffers.
 - The bench (`tb/rambutan_scl_tb.sv`) still declares the block's port
   signals and instance on its own, as do the four-state and handshake
   tests through their shared `tests/common/dut_instance.svh`; the bench

@@ -375,20 +375,21 @@ read only under a valid or handshake flop that the reset clears.
   side therefore cannot raise a false command. What each reset alone does at
   the ports is given in the Rambutan-SCL interface, "Resets".
 - ``core_up``, which tells the ``pclk`` side that the core is out of reset,
-  changes only after the ``pclk`` side has seen its last change, and the core
-  takes words only while it is up and that rise has been seen. A core reset
-  that arrives before the rise has come back holds ``core_up`` high until it
-  has. The ``pclk`` side therefore sees each rise and fall once, and a word
-  that it drops because the core went down was never taken after the reset.
-  Holding costs one more trip of ``core_up`` to the ``pclk`` side and back.
+  changes only after the ``pclk`` side has seen its last change. A core
+  reset that arrives before a rise has come back holds ``core_up`` high
+  until it has, and ``core_linked``, which rises with ``core_up`` and falls
+  at the reset, stops the core taking words meanwhile. The ``pclk`` side
+  therefore sees each rise and fall once, and a word that it drops because
+  the core went down was never taken after the reset. After the fall has
+  come back, the core reads the request one edge after the link, because
+  the ``pclk`` side can raise it at the edge at which it sees the core go
+  down.
+- Holding costs one more trip of ``core_up`` to the ``pclk`` side and back.
   With every crossing wire at its 1.111 ns bound, the first status word
   after such a reset comes at most 73.3 ns (15 ``pclk`` cycles) after the
   rise, against 59.4 ns (12 cycles) otherwise. Only a reset that falls less
   than 55 ns after the rise of an earlier one can meet a rise that has not
   come back.
-  After the fall has come back, the core reads the request one edge after
-  the link, because the ``pclk`` side can raise it at the edge at which it
-  sees the core go down.
 - A word cut off by ``presetn`` can have been taken just before the core saw
   the reset. The core clears its acknowledge within four ``clk_core`` edges
   of the assertion (two synchronizer stages, one edge for a first stage that

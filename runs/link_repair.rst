@@ -34,9 +34,9 @@ Repair
 
 - ``core_up`` now changes only after the ``pclk`` side has seen its last
   change. A reset that arrives before a rise has come back holds
-  ``core_up`` high until it has, and a new flop, ``core_linked``, enables
-  the take and the acknowledge only while the core is up and the link has
-  gone round. The ``pclk`` side therefore sees each rise and fall once, and
+  ``core_up`` high until it has. A new flop, ``core_linked``, rises with
+  ``core_up`` and falls at the reset, and it enables the take and the
+  acknowledge, so the core takes no word while ``core_up`` is held. The ``pclk`` side therefore sees each rise and fall once, and
   a word that it drops because the core went down was never taken.
 - After a fall has come back, the core reads the request one edge after
   the link (``link_settled``), because the ``pclk`` side can raise a request

@@ -156,6 +156,12 @@ record, power report and model test.
     SIGNOFF PASS rambutan_scl: 30 passed; not applicable: frozen, antenna, levels, record
     SIGNOFF PASS rambutan_scl_1ghz: 30 passed; not applicable: frozen, antenna, levels, record
 
+``signoff run --release`` then ran on both builds at c237a00, beside each
+other, and passed with 31 checks and 7 of 7 faults caught in each::
+
+    SIGNOFF PASS rambutan_scl: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS rambutan_scl_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
 .. list-table::
    :header-rows: 1
 

@@ -34,12 +34,14 @@ edge).
   antenna, levels, and record, whose rows it wrote), and every own check
   passed: scan shift through 8 chains and its reset case, four-state,
   handshake, backend reports, record, power report and model test.
-  RELEASE900
+  `signoff run signoff/rambutan_scl.toml --release` on the same build at
+  c237a00 passed with 31 checks and its 7 faults caught.
 - **Present RTL, 1.0 GHz, SIGNOFF PASS (run link-1ghz).** Built the same
   way beside it, in 172 minutes to GDS, with the views committed from the
   build (4060081). `make signoff GRADE=1ghz SIGNOFF_ARGS=--record` ended
   SIGNOFF PASS with 30 checks passing and 4 not applicable, and every own
-  check passed. RELEASE1G
+  check passed. `signoff run signoff/rambutan_scl_1ghz.toml --release` on
+  the same build at c237a00 passed with 31 checks and its 7 faults caught.
 - **Link repair (0b1d16f).** After two core resets close together, a
   second `COMMAND` write during the sweep could complete without being
   executed. `core_up` now changes only after the `pclk` side has seen its
@@ -373,7 +375,10 @@ that one wrote the same output.
 Open for the present RTL, and why:
 
 - No release carries it. Both grades were built from empty folders at the
-  present RTL and flow; a tag and its release notes were not made.
+  present RTL and flow, and both `--release` runs passed, but the builds
+  ran on clones of a commit that the history no longer holds (its tree
+  differs from 0b1d16f's in tests only), so a release would first need a
+  build at its own commit.
 - The 900 MHz margins are thin: setup at SS +6.5 ps, hold at FF +8.7 ps,
   and port register skew 53.3 ps at FF against 55.55 ps. The port clock
   ECO judges skew at SS (48.9 ps there, under its 50 ps threshold).
